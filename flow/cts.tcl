@@ -69,6 +69,87 @@ foreach net [sta::find_all_clk_nets] {
 puts "cts: $copies buffer copies for the fanout limit"
 detailed_placement
 
+# Give sinks far from their leaf buffer a buffer of their own on the same input, at their
+# centroid. Where a gated clock's registers lie apart, the tree builder can hang a group of
+# them on a leaf buffer 500 um away: such a wire gave 374 ps of clock slew at the typical
+# corner (run first_signoff), against the 150 ps limit. A new buffer keeps the depth of the
+# tree, so such sinks arrive close to the others of the same clock.
+set dbu [$block getDbUnitsPerMicron]
+set far_limit [expr {150 * $dbu}]
+set group_span [expr {100 * $dbu}]
+set far_buffers 0
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+foreach net [sta::find_all_clk_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+    lassign [pin_location $driver] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        # Only registers and clock gates: the tree's own buffers and dummy loads, and the
+        # macros, whose clock branch is set below, keep their places
+        set load [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$load getMaster] getName]] || [string match clkload* [$load getName]] || [$load isBlock]} continue
+        lassign [pin_location $iterm] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+            lappend far [list $x $y $iterm]
+        }
+    }
+    if {[llength $far] == 0} continue
+    set input [[$buffer findITerm A] getNet]
+    # Group the far sinks: each group takes every left sink within the span of its first
+    set far [lsort -integer -index 0 $far]
+    set group 0
+    while {[llength $far] > 0} {
+        lassign [lindex $far 0] first_x first_y
+        set members {}
+        set rest {}
+        foreach item $far {
+            lassign $item x y
+            if {[llength $members] < $max_fanout && abs($x - $first_x) <= $group_span && abs($y - $first_y) <= $group_span} {
+                lappend members $item
+            } else {
+                lappend rest $item
+            }
+        }
+        set far $rest
+        incr group
+        set name "[$buffer getName]_far$group"
+        set copy [odb::dbInst_create $block $copy_master $name]
+        set copy_net [odb::dbNet_create $block "[$net getName]_far$group"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm X] connect $copy_net
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            lassign $member x y iterm
+            $iterm disconnect
+            $iterm connect $copy_net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $copy setPlacementStatus PLACED
+        incr far_buffers
+        puts "cts: [$net getName] gives [llength $members] sinks over 150 um away to $name"
+    }
+}
+puts "cts: $far_buffers buffers for far sinks"
+if {$far_buffers > 0} {
+    detailed_placement
+}
+
 # Drive each tree from a root buffer at its clock pin, so that the port's driver sees a short
 # wire. The tree builder skips a net that already has a buffer, so this follows the tree.
 set dbu [$block getDbUnitsPerMicron]

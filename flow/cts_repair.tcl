@@ -11,8 +11,11 @@ source $::env(FLOW_SRC)/rebuffer_strings.tcl
 estimate_parasitics -placement
 slack_table cts_repair_before
 
-# Repair slew and capacitance, then setup at both corners
-repair_design
+# Repair slew and capacitance, then setup at both corners. The 20% margins on slew and
+# capacitance leave room for the detours of detailed routing and cover the SRAM inputs'
+# tighter limit at the typical corner (0.476 ns against 0.595 ns at the slow one), which
+# the flow does not load.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 
 # Remove the strings of rebuffer cells that setup repair leaves on side paths, then size
@@ -22,8 +25,8 @@ if {[remove_rebuffer_strings] > 0} {
     repair_timing -setup -repair_tns 100 -skip_buffering
 }
 
-# Repair hold at both corners
-repair_timing -hold -hold_margin 0.05
+# Repair hold at both corners, with a margin for the clock tree's routed wires
+repair_timing -hold -hold_margin 0.08
 
 # Legalize the new buffers
 detailed_placement

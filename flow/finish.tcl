@@ -1,7 +1,5 @@
 # Final database, layout and parasitics of pointer_agc
-# The routed repair stage broke clock nets (run route_repair_opens), so the final
-# database comes from detailed routing until that stage is mended.
-set stage_input 5_2_route.odb
+set stage_input 5_3_route_repair.odb
 source $::env(FLOW_SRC)/corners.tcl
 
 # Fill any site left empty and tie every supply pin
@@ -14,16 +12,20 @@ write_db $::env(FLOW_DIR)/6_final.odb
 write_def $::env(FLOW_DIR)/6_final.def
 write_verilog $::env(FLOW_DIR)/6_final.v
 
-# Extract with the platform's rules and time both corners on the result
+# Extract with the platform's rules, scale per corner as sign-off does, and time both
+# corners on the result
 set ::clock_tree_built 1
 source $::env(FLOW_SRC)/timing.tcl
 source $::env(FLOW_SRC)/backend_timing.tcl
 source $::env(FLOW_SRC)/slack_table.tcl
+source $::env(FLOW_SRC)/spef_corners.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/6_final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(FLOW_DIR)/6_final.spef
+foreach {corner file} [write_corner_spefs $::env(FLOW_DIR)/6_final.spef $::env(FLOW_DIR)/6_final] {
+    if {$corner in {slow fast}} {
+        read_spef -corner $corner $file
+    }
 }
 slack_table final
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -14,14 +14,16 @@ source $::env(FLOW_SRC)/backend_timing.tcl
 # Read the SPEF written beside a routed database for every corner, or estimate the
 # parasitics of a placed one
 if {$routed} {
-    set spef $::env(FLOW_DIR)/$stage.spef
-    if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(FLOW_DIR)/$stage_input]} {
-        error "report: $spef is missing or older than $stage_input"
-    }
-    if {[info exists report_slow_only] && $report_slow_only} {
-        read_spef $spef
-    } else {
-        foreach corner {slow fast} {
+    # The SPEF of each corner, scaled as sign-off scales it
+    set corners [expr {[info exists report_slow_only] && $report_slow_only ? {slow} : {slow fast}}]
+    foreach corner $corners {
+        set spef $::env(FLOW_DIR)/${stage}_$corner.spef
+        if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(FLOW_DIR)/$stage_input]} {
+            error "report: $spef is missing or older than $stage_input"
+        }
+        if {[llength $corners] == 1} {
+            read_spef $spef
+        } else {
             read_spef -corner $corner $spef
         }
     }

@@ -1,18 +1,23 @@
-# Repair of the routed design
+# Repair of the routed design, at sign-off's parasitics
 set stage_input 5_2_route.odb
 source $::env(FLOW_SRC)/corners.tcl
 set ::clock_tree_built 1
 source $::env(FLOW_SRC)/timing.tcl
 source $::env(FLOW_SRC)/backend_timing.tcl
 source $::env(FLOW_SRC)/slack_table.tcl
+source $::env(FLOW_SRC)/spef_corners.tcl
+set block [ord::get_db_block]
+set report_dir $::env(FLOW_DIR)/reports
 
 # Time both corners on wires extracted in a separate session, because extraction in this
-# one leaves wires that the router then refuses (DRT-1010)
+# one leaves wires that the router then refuses (DRT-1010), and scale them per corner
 set ::env(EXTRACT_INPUT) 5_2_route.odb
 set ::env(EXTRACT_OUTPUT) 5_2_route.spef
 exec openroad -no_init -exit $::env(FLOW_SRC)/extract_spef.tcl >@ stdout 2>@ stderr
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(FLOW_DIR)/5_2_route.spef
+foreach {corner file} [write_corner_spefs $::env(FLOW_DIR)/5_2_route.spef $::env(FLOW_DIR)/5_2_route] {
+    if {$corner in {slow fast}} {
+        read_spef -corner $corner $file
+    }
 }
 slack_table route_repair_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -32,38 +37,77 @@ proc net_signatures {} {
     return $signatures
 }
 set before [net_signatures]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
-# Repair slew, capacitance and hold on the extracted wires, in the room of the fill cells
+# Repair slew, capacitance, setup and hold on the extracted wires, in the room of the
+# fill cells. Setup repair sizes only: buffering during incremental routing strung
+# rebuffer cells in the global routing stage.
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin 0.05
+
+# Legalize only the cells that repair added or resized: every other placed cell is
+# locked, so that clock buffers and their wide wires stay as routed
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
 global_route -end_incremental
 
 # Remove the wires of every net whose pins changed or moved, so that the router makes them
-# again, and route
+# again. A clock net must not be among them: its buffers are locked.
 set after [net_signatures]
-set block [ord::get_db_block]
 set changed 0
+set clock_changed {}
 dict for {name pins} $after {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "CLOCK"} {
+        lappend clock_changed $name
+    }
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
     incr changed
 }
-puts "route_repair: $changed nets changed by repair"
-set report_dir $::env(FLOW_DIR)/reports
+puts "route_repair: $changed nets changed by repair, [llength $clock_changed] of them clock nets"
+if {[llength $clock_changed] > 0} {
+    puts "route_repair: changed clock nets: [lrange $clock_changed 0 19]"
+}
+
+# Fill before routing, so that the router sees the fill cells' rails, and route
+proc fill {} {
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+}
+fill
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 detailed_route -output_drc $report_dir/5_3_route_drc.rpt -verbose 1
 
 # Protect the gates that the routes leave over the antenna ratio and route those nets
-# again, for up to two rounds, because a rerouted net can break the rule once more
+# again, for up to three rounds, because a rerouted net can break the rule once more
 set round 0
-while {[check_antennas] > 0 && $round < 2} {
-    repair_antennas sg13g2_antennanp -iterations 3
+while {[check_antennas] > 0 && $round < 3} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    check_placement
+    fill
     detailed_route -output_drc $report_dir/5_3_route_drc.rpt -verbose 1
     incr round
 }
@@ -73,8 +117,7 @@ set violations [detailed_route_num_drvs]
 puts "route_repair: $violations violations left by the router"
 set antenna_nets [check_antennas -report_file $report_dir/5_3_route_antenna.rpt]
 puts "route_repair: $antenna_nets nets over the antenna ratio"
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
+check_placement
 write_db $::env(FLOW_DIR)/5_3_route_repair.odb
 # Stop on routing violations. A net left over the antenna ratio is reported here and
 # judged by sign-off, so that the GDS of the best routing is still written.

@@ -19,13 +19,24 @@ foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} 
 read_db $::env(FLOW_DIR)/6_final.odb
 
 # Time with the final parasitics and the functional constraints, without the edge
-# drivers, which the integrator's own drivers replace
+# drivers and loads, which the integrator's own replace. An ideal drive replaces the
+# SDC's driving cell, because a timing model counts a driving cell into every arc.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-set_driving_cell -lib_cell sg13g2_buf_1 -pin X [all_inputs]
+set_drive 0 [all_inputs]
 set_load 0 [all_outputs]
+
+# Extract, and scale the capacitance of this corner as sign-off does
+source $::env(FLOW_SRC)/spef_corners.tcl
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef $views/pointer_agc_${corner}.spef
+set scratch $views/scratch_$corner
+file mkdir $scratch
+write_spef $scratch/nominal.spef
+file rename -force [dict get [write_corner_spefs $scratch/nominal.spef $scratch/pointer_agc] $corner] \
+    $views/pointer_agc_${corner}.spef
+file delete -force $scratch
+read_spef $views/pointer_agc_${corner}.spef
 
 # Write the timing model of this corner
 write_timing_model -library_name pointer_agc_${corner} $views/pointer_agc_${corner}.lib

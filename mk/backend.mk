@@ -2,7 +2,7 @@
 
 KLAYOUT ?= klayout
 REPORT_SCRIPTS := clock_report freeze_report sram_path_report
-REPORT_SOURCES := $(FLOW_SRC)/report_setup.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/load.tcl \
+REPORT_SOURCES := $(FLOW_SRC)/spef_corners.tcl $(FLOW_SRC)/report_setup.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/load.tcl \
     $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(SDC_FUNC)
 
 .PHONY: scan-stitch cts route route-repair gds reports-cts reports-final scan-sim
@@ -23,13 +23,13 @@ $(eval $(call stage,5_1_grt,$(F)/4_2_cts_repair.odb $(FLOW_SRC)/global_route.tcl
     $(OPENROAD) $(FLOW_SRC)/global_route.tcl))
 $(eval $(call stage,5_2_route,$(F)/5_1_grt.odb $(FLOW_SRC)/detail_route.tcl $(FLOW_SRC)/load.tcl,,\
     $(OPENROAD) $(FLOW_SRC)/detail_route.tcl))
-$(eval $(call stage,5_3_route_repair,$(F)/5_2_route.odb $(FLOW_SRC)/route_repair.tcl $(FLOW_SRC)/extract_spef.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(FLOW_SRC)/slack_table.tcl $(SDC_FUNC),,\
+$(eval $(call stage,5_3_route_repair,$(F)/5_2_route.odb $(FLOW_SRC)/route_repair.tcl $(FLOW_SRC)/extract_spef.tcl $(FLOW_SRC)/spef_corners.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(FLOW_SRC)/slack_table.tcl $(SDC_FUNC),,\
     $(OPENROAD) $(FLOW_SRC)/route_repair.tcl))
-$(eval $(call stage,6_final,$(F)/5_2_route.odb $(FLOW_SRC)/finish.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(FLOW_SRC)/slack_table.tcl $(SDC_FUNC),,\
+$(eval $(call stage,6_final,$(F)/5_3_route_repair.odb $(FLOW_SRC)/finish.tcl $(FLOW_SRC)/spef_corners.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(FLOW_SRC)/slack_table.tcl $(SDC_FUNC),,\
     $(OPENROAD) $(FLOW_SRC)/finish.tcl))
 
 # The final stage also writes the DEF, the netlist and the parasitics
-$(F)/6_final.def $(F)/6_final.v $(F)/6_final.spef: $(F)/6_final.odb ;
+$(F)/6_final.def $(F)/6_final.v $(F)/6_final.spef $(F)/6_final_slow.spef $(F)/6_final_fast.spef: $(F)/6_final.odb ;
 
 # Stream the layout from the DEF with the kit's cell and SRAM layouts
 $(F)/6_final_gds.stamp: $(F)/6_final.def $(FLOW_SRC)/stream_gds.py FORCE | $(F)/logs
@@ -47,7 +47,7 @@ reports-cts: $(F)/4_2_cts_repair.odb
 	    REPORT_STAGE=4_2_cts_repair $(OPENROAD) $(FLOW_SRC)/$$script.tcl 2>&1 \
 	        | tee $(F)/reports/4_2_$$script.txt | grep "^$$script:" || status=1; \
 	done; exit $$status
-reports-final: $(F)/6_final.odb $(F)/6_final.spef
+reports-final: $(F)/6_final.odb $(F)/6_final_slow.spef $(F)/6_final_fast.spef
 	@status=0; for script in $(REPORT_SCRIPTS); do \
 	    REPORT_STAGE=6_final $(OPENROAD) $(FLOW_SRC)/$$script.tcl 2>&1 \
 	        | tee $(F)/reports/6_$$script.txt | grep "^$$script:" || status=1; \

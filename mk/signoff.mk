@@ -1,6 +1,8 @@
 # Sign-off from a clean checkout
 
 SIGNOFF_OUT := build/signoff/pointer_agc
+# --record renews runs/signoff.csv from the run of record
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff own-checks
 
@@ -14,4 +16,4 @@ own-checks: gds
 
 signoff: gds own-checks
 	@echo "signoff: running the sign-off command on every check"
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)

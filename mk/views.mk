@@ -4,7 +4,7 @@ VIEW_CORNERS := slow typ fast
 
 .PHONY: views
 
-$(F)/views/pointer_agc_%.lib: $(F)/6_final.odb $(FLOW_SRC)/views.tcl $(SDC_FUNC) $(SDC_SHIFT)
+$(F)/views/pointer_agc_%.lib: $(F)/6_final.odb $(FLOW_SRC)/views.tcl $(FLOW_SRC)/spef_corners.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	@echo "views: corner $*"
 	VIEW_CORNER=$* $(OPENROAD) $(FLOW_SRC)/views.tcl 2>&1 | tee $(F)/logs/views_$*.log | grep "^views:"
 

@@ -22,13 +22,16 @@ File                                    Content
 ``pointer_agc_typ.lib``,                and 1.32 V -40 C, each written in a session
 ``pointer_agc_fast.lib``                with only its own corner loaded
 ``pointer_agc.v``                       final netlist, scan chains stitched
-``pointer_agc_slow.spef`` and others    extracted parasitics of each corner
+``pointer_agc_slow.spef`` and others    extracted parasitics of each corner, the
+                                        capacitance scaled by 1.12 (slow), 1.0
+                                        (typical) and 0.88 (fast)
 ``pointer_agc_func.sdc``,               the block's own constraints by mode
 ``pointer_agc_shift.sdc``
 ======================================  =============================================
 
-The timing models are written without the block's edge drivers, so your own
-drivers and loads apply. The block's SDC files source the sign-off tool's
+The timing models are written with an ideal drive on every input and no load
+on the outputs, so your own drivers and loads apply and no driving cell is
+counted twice. The block's SDC files source the sign-off tool's
 ``sdc.tcl`` for ``at_mean_arrival``. At the top level you replace that with
 your own clock references.
 

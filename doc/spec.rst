@@ -525,12 +525,16 @@ Clock
    ``clk_smp`` enters at the southwest corner. The specification's limits are
    2.7 ns of insertion delay and 0.6 ns of skew at the slow corner. The plan
    was a scripted trunk up the west band with branches east along the two
-   bands. The tree that was built is the tree builder's, shaped by script: a
-   root buffer at the clock pin, a buffer every 200 um, the roots of gated
-   subtrees split so that none drives more than 8 loads, every clock net routed
-   on Metal4 and Metal5 with double width and spacing between buffers, and the
-   bin-power memory's clock pins moved 0.2 ns earlier. It met the limits
-   (``runs/07_clock_tree.rst``), so the trunk was not built.
+   bands, routed with a non-default rule. The tree that was built is the tree
+   builder's, shaped by script: a root buffer at the clock pin, a buffer every
+   200 um, the roots of gated subtrees split so that none drives more than 8
+   loads, a buffer of its own for each group of sinks over 150 um from its leaf
+   buffer, every clock net routed on Metal4 and Metal5, and the bin-power
+   memory's clock pins moved 0.2 ns earlier. It met the limits
+   (``runs/07_clock_tree.rst``), so the trunk was not built. The clock nets
+   keep the default width and spacing: with a double-width rule, the detailed
+   router's repair pass rerouted clock nets that it had not been asked to
+   touch, and left some open (``runs/13_routed_repair.rst``).
 
 
 Timing

@@ -33,5 +33,5 @@ final_route_repair,2026-12-20,f12beeb+flow,5_3_route_repair,,,,,0,,failed its ow
 final_route_repair_rounds,2026-12-20,f12beeb+flow,5_3_route_repair,,,,,0,,antenna repair in rounds: 1 net left after rounds one and two; stopped in round three for time
 first_signoff,2026-12-20,ccb9821,signoff,-0.327,-0.327,-0.028,0,0,1392128,full signoff run on final_route: 25 checks pass (drc 0 markers and lvs clean); antenna 3 nets; 22 slew and 7 capacitance misses; one clock leaf 374 ps at typical; IR drop 0.14%; clk_smp 1.97 ns insertion and 0.54 ns skew
 route_repair_opens,2026-12-20,1d48ce7,5_3_route_repair,0.348,0.000,-0.045,0,0,,signoff subset: setup met; 104 clock nets open and 181 min-area markers after rerouting; 1 antenna net; 27 fast hold endpoints; final database taken from detailed routing again
-grt_margins,2026-12-20,d0aed41+flow,5_1_grt,-0.690,-15.710,0.020,0,,,clock tree with 73 buffers for sinks over 150 um from their leaf buffer; repair at sign-off's RC scale (1.12 slow and 0.88 fast) with 20% slew and cap margins and 0.08 ns hold margin; the second full global route for the clock rule left 22 slew misses
+grt_margins,2026-12-20,d0aed41+flow,5_1_grt,-0.690,-15.710,0.020,0,,,clock tree with 73 buffers for sinks over 150 um from their leaf buffer; repair at sign-off's RC scale (1.12 slow and 0.88 fast) with 20% slew and cap margins and 0.08 ns hold margin; the second full global route for the clock rule left slew misses up to 3.61 ns against 2.51
 route_repair_ndr,2026-12-20,d0aed41+flow,6_final,0.040,0.000,-0.080,0,0,,routed repair of final_route at sign-off's RC scale with unchanged cells locked: setup met and 0 antenna nets after three rounds; 123 clock nets on the double-width rule rerouted shorter though not destroyed; clock arrivals moved by up to 0.19 ns and 40 fast hold endpoints miss

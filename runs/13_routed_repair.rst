@@ -45,6 +45,6 @@ Fix that follows
 
 The clock nets keep the default width and spacing on Metal4 and Metal5
 (``flow/global_route.tcl``). That also removes the second full global route that
-applying the rule after repair needed, which in run ``grt_margins`` left slew misses
-up to 3.61 ns against the 2.51 ns limit after repair. The next run is ``make signoff`` from a clean
-checkout with this flow.
+applying the rule after repair needed, which in run ``grt_margins`` left slew misses up
+to 3.61 ns against the 2.51 ns limit after repair. The next run is ``make signoff`` from
+a clean checkout with this flow.

@@ -14,6 +14,10 @@ own-checks: gds
 	$(MAKE) --no-print-directory reports-final
 	$(OPENROAD) -python $(FLOW_SRC)/check_floorplan.py $(F)/3_3_place.odb
 
-signoff: gds own-checks
-	@echo "signoff: running the sign-off command on every check"
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+# The sign-off command runs even when an own check fails, and the target fails if either does
+signoff: gds
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks || { status=1; echo "signoff: an own check failed"; }; \
+	echo "signoff: running the sign-off command on every check"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status

@@ -11,63 +11,9 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
     -distance_between_buffers 200 -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# Split the loads of a clock buffer over the fanout limit among copies of it. Where a gated
-# subtree spans less than the buffer distance, the tree builder hangs every branch on its
-# first buffer. Copies on the same input keep the depth of the subtree, and copies of
-# sg13g2_buf_8 keep the load on the clock gate near that of the one sg13g2_buf_16.
 set block [ord::get_db_block]
 set max_fanout 8
 set copy_master [[ord::get_db] findMaster sg13g2_buf_8]
-set copies 0
-foreach net [sta::find_all_clk_nets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set buffer [$driver getInst]
-    set master [$buffer getMaster]
-    if {![string match sg13g2_buf_* [$master getName]]} continue
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            if {!$found} {
-                set box [[$iterm getInst] getBBox]
-                set x [$box xMin]
-                set y [$box yMin]
-            }
-            lappend loads [list $x $y $iterm]
-        }
-    }
-    if {[llength $loads] <= $max_fanout} continue
-    set input [[$buffer findITerm A] getNet]
-    $buffer swapMaster $copy_master
-    set master $copy_master
-    set groups [expr {([llength $loads] + $max_fanout - 1) / $max_fanout}]
-    set loads [lsort -integer -index 0 $loads]
-    for {set group 1} {$group < $groups} {incr group} {
-        set members [lrange $loads [expr {$group * $max_fanout}] [expr {($group + 1) * $max_fanout - 1}]]
-        set name "[$buffer getName]_copy$group"
-        set copy [odb::dbInst_create $block $master $name]
-        set copy_net [odb::dbNet_create $block "[$net getName]_copy$group"]
-        $copy_net setSigType CLOCK
-        [$copy findITerm A] connect $input
-        [$copy findITerm X] connect $copy_net
-        set sum_x 0
-        set sum_y 0
-        foreach member $members {
-            lassign $member x y iterm
-            $iterm disconnect
-            $iterm connect $copy_net
-            incr sum_x $x
-            incr sum_y $y
-        }
-        $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-        $copy setPlacementStatus PLACED
-        incr copies
-    }
-    puts "cts: [$net getName] had [llength $loads] loads, now on $groups buffers"
-}
-puts "cts: $copies buffer copies for the fanout limit"
-detailed_placement
 
 # Give sinks far from their leaf buffer a buffer of their own on the same input, at their
 # centroid. Where a gated clock's registers lie apart, the tree builder can hang a group of
@@ -148,6 +94,80 @@ foreach net [sta::find_all_clk_nets] {
 puts "cts: $far_buffers buffers for far sinks"
 if {$far_buffers > 0} {
     detailed_placement
+}
+
+
+# Split the loads of a clock buffer over the fanout limit among copies of it. Where a gated
+# subtree spans less than the buffer distance, the tree builder hangs every branch on its
+# first buffer. Copies on the same input keep the depth of the subtree, and copies of
+# sg13g2_buf_8 keep the load on the clock gate near that of the one sg13g2_buf_16.
+# The buffers for far sinks above add loads to their parents, so this comes after them.
+set copies 0
+foreach net [sta::find_all_clk_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    set master [$buffer getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                set box [[$iterm getInst] getBBox]
+                set x [$box xMin]
+                set y [$box yMin]
+            }
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    if {[llength $loads] <= $max_fanout} continue
+    set input [[$buffer findITerm A] getNet]
+    $buffer swapMaster $copy_master
+    set master $copy_master
+    set groups [expr {([llength $loads] + $max_fanout - 1) / $max_fanout}]
+    set loads [lsort -integer -index 0 $loads]
+    for {set group 1} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $max_fanout}] [expr {($group + 1) * $max_fanout - 1}]]
+        set name "[$buffer getName]_copy$group"
+        set copy [odb::dbInst_create $block $master $name]
+        set copy_net [odb::dbNet_create $block "[$net getName]_copy$group"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm X] connect $copy_net
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            lassign $member x y iterm
+            $iterm disconnect
+            $iterm connect $copy_net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $copy setPlacementStatus PLACED
+        incr copies
+    }
+    puts "cts: [$net getName] had [llength $loads] loads, now on $groups buffers"
+}
+puts "cts: $copies buffer copies for the fanout limit"
+detailed_placement
+
+# Every clock net within the fanout limit
+set over {}
+foreach net [sta::find_all_clk_nets] {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads > $max_fanout} {
+        lappend over "[$net getName] ($loads)"
+    }
+}
+if {[llength $over] > 0} {
+    error "cts: clock nets over the fanout limit of $max_fanout: [join $over {, }]"
 }
 
 # Drive each tree from a root buffer at its clock pin, so that the port's driver sees a short

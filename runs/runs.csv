@@ -35,3 +35,5 @@ first_signoff,2026-12-20,ccb9821,signoff,-0.327,-0.327,-0.028,0,0,1392128,full s
 route_repair_opens,2026-12-20,1d48ce7,5_3_route_repair,0.348,0.000,-0.045,0,0,,signoff subset: setup met; 104 clock nets open and 181 min-area markers after rerouting; 1 antenna net; 27 fast hold endpoints; final database taken from detailed routing again
 grt_margins,2026-12-20,d0aed41+flow,5_1_grt,-0.690,-15.710,0.020,0,,,clock tree with 73 buffers for sinks over 150 um from their leaf buffer; repair at sign-off's RC scale (1.12 slow and 0.88 fast) with 20% slew and cap margins and 0.08 ns hold margin; the second full global route for the clock rule left slew misses up to 3.61 ns against 2.51
 route_repair_ndr,2026-12-20,d0aed41+flow,6_final,0.040,0.000,-0.080,0,0,,routed repair of final_route at sign-off's RC scale with unchanged cells locked: setup met and 0 antenna nets after three rounds; 123 clock nets on the double-width rule rerouted shorter though not destroyed; clock arrivals moved by up to 0.19 ns and 40 fast hold endpoints miss
+route_repair_locked,2026-12-20,87764b2,6_final,-0.150,-0.150,0.040,0,0,1404967,flow without the clock rule through routed repair at sign-off's RC scale: 76 hold buffers and 3 repair buffers; 0 router violations and 0 antenna nets after one round; no clock net rerouted; bin_power[17] at 3.02 ns slew and two flops over 300 fF left; five clock buffers over fanout 8 from the far-sink buffers
+route_repair_ndr_off,2026-12-20,73b9dbe~,6_final,-0.030,-0.050,0.030,0,0,1394964,routed repair of final_route with the clock rule taken off before rerouting: clock wires kept as routed; own clock report 2.380 ns insertion and 0.550 ns skew; 24 nets buffered at their driver; SRAM BIST address pins at 0.63 ns against 0.60 and one repair buffer at fanout 20 left

@@ -527,14 +527,16 @@ Clock
    was a scripted trunk up the west band with branches east along the two
    bands, routed with a non-default rule. The tree that was built is the tree
    builder's, shaped by script: a root buffer at the clock pin, a buffer every
-   200 um, the roots of gated subtrees split so that none drives more than 8
-   loads, a buffer of its own for each group of sinks over 150 um from its leaf
-   buffer, every clock net routed on Metal4 and Metal5, and the bin-power
-   memory's clock pins moved 0.2 ns earlier. It met the limits
-   (``runs/07_clock_tree.rst``), so the trunk was not built. The clock nets
-   keep the default width and spacing: with a double-width rule, the detailed
-   router's repair pass rerouted clock nets that it had not been asked to
-   touch, and left some open (``runs/13_routed_repair.rst``).
+   200 um, a buffer of its own for each group of sinks over 150 um from its
+   leaf buffer, the loads of any clock buffer over 8 split among copies of it,
+   and the bin-power memory's clock pins moved 0.2 ns earlier. Clock nets route
+   on Metal4 and Metal5, and the nets between clock buffers with double width
+   and spacing. It met the limits (``runs/07_clock_tree.rst``), so the trunk
+   was not built. The routed repair takes the double-width rule off those nets
+   just before it routes again, because the router's repair pass rerouted nets
+   on the rule that it had not been asked to touch, and left some open; without
+   the rule their wires stay as routed (``runs/13_routed_repair.rst``,
+   ``runs/14_clean_signoff.rst``).
 
 
 Timing

@@ -37,3 +37,4 @@ grt_margins,2026-12-20,d0aed41+flow,5_1_grt,-0.690,-15.710,0.020,0,,,clock tree 
 route_repair_ndr,2026-12-20,d0aed41+flow,6_final,0.040,0.000,-0.080,0,0,,routed repair of final_route at sign-off's RC scale with unchanged cells locked: setup met and 0 antenna nets after three rounds; 123 clock nets on the double-width rule rerouted shorter though not destroyed; clock arrivals moved by up to 0.19 ns and 40 fast hold endpoints miss
 route_repair_locked,2026-12-20,87764b2,6_final,-0.150,-0.150,0.040,0,0,1404967,flow without the clock rule through routed repair at sign-off's RC scale: 76 hold buffers and 3 repair buffers; 0 router violations and 0 antenna nets after one round; no clock net rerouted; bin_power[17] at 3.02 ns slew and two flops over 300 fF left; five clock buffers over fanout 8 from the far-sink buffers
 route_repair_ndr_off,2026-12-20,73b9dbe~,6_final,-0.030,-0.050,0.030,0,0,1394964,routed repair of final_route with the clock rule taken off before rerouting: clock wires kept as routed; own clock report 2.380 ns insertion and 0.550 ns skew; 24 nets buffered at their driver; SRAM BIST address pins at 0.63 ns against 0.60 and one repair buffer at fanout 20 left
+clean_signoff_1,2026-12-21,87764b2,signoff,0.069,0.000,0.005,0,0,1404967,make signoff from a clean checkout; SIGNOFF FAIL: 25 passed; antenna slack and clock slew clean but failed on stale pending rows; electrical open (1 slew 2 capacitance 5 clock fanout); own clock report 2.737 ns insertion and 0.754 ns skew; sign-off clock latency 2.116 ns and skew 0.581 ns; 59.2 mW

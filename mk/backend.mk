@@ -5,12 +5,13 @@ REPORT_SCRIPTS := clock_report freeze_report sram_path_report
 REPORT_SOURCES := $(FLOW_SRC)/spef_corners.tcl $(FLOW_SRC)/report_setup.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/load.tcl \
     $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(SDC_FUNC)
 
-.PHONY: scan-stitch cts route route-repair gds reports-cts reports-final scan-sim
+.PHONY: scan-stitch cts route route-repair route-eco gds reports-cts reports-final scan-sim
 
 scan-stitch: $(F)/3_4_scan_stitch.odb
 cts: $(F)/4_2_cts_repair.odb
 route: $(F)/5_2_route.odb
 route-repair: $(F)/5_3_route_repair.odb
+route-eco: $(F)/5_4_route_eco.odb
 gds: $(F)/6_final.gds
 
 $(eval $(call stage,3_4_scan_stitch,$(F)/3_3_place.odb $(FLOW_SRC)/scan_stitch.py $(FLOW_SRC)/load.tcl $(FLOW_SRC)/timing.tcl $(SDC_FUNC),,\
@@ -25,7 +26,9 @@ $(eval $(call stage,5_2_route,$(F)/5_1_grt.odb $(FLOW_SRC)/detail_route.tcl $(FL
     $(OPENROAD) $(FLOW_SRC)/detail_route.tcl))
 $(eval $(call stage,5_3_route_repair,$(F)/5_2_route.odb $(FLOW_SRC)/route_repair.tcl $(FLOW_SRC)/extract_spef.tcl $(FLOW_SRC)/spef_corners.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(FLOW_SRC)/slack_table.tcl $(SDC_FUNC),,\
     $(OPENROAD) $(FLOW_SRC)/route_repair.tcl))
-$(eval $(call stage,6_final,$(F)/5_3_route_repair.odb $(FLOW_SRC)/finish.tcl $(FLOW_SRC)/spef_corners.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(FLOW_SRC)/slack_table.tcl $(SDC_FUNC),,\
+$(eval $(call stage,5_4_route_eco,$(F)/5_3_route_repair.odb $(FLOW_SRC)/route_eco.tcl $(FLOW_SRC)/buffer_loaded_nets.tcl $(FLOW_SRC)/spef_opens.py $(FLOW_SRC)/extract_spef.tcl $(FLOW_SRC)/spef_corners.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(FLOW_SRC)/slack_table.tcl $(SDC_FUNC),,\
+    $(OPENROAD) $(FLOW_SRC)/route_eco.tcl))
+$(eval $(call stage,6_final,$(F)/5_4_route_eco.odb $(FLOW_SRC)/finish.tcl $(FLOW_SRC)/spef_corners.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(FLOW_SRC)/slack_table.tcl $(SDC_FUNC),,\
     $(OPENROAD) $(FLOW_SRC)/finish.tcl))
 
 # The final stage also writes the DEF, the netlist and the parasitics

@@ -12,6 +12,7 @@ own-checks: gds
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory reports-final
+	python3 $(FLOW_SRC)/spef_opens.py --check $(F)/6_final.spef
 	$(OPENROAD) -python $(FLOW_SRC)/check_floorplan.py $(F)/3_3_place.odb
 
 # The sign-off command runs even when an own check fails, and the target fails if either does

@@ -1,0 +1,132 @@
+# ECO on the routed and repaired database: reroute open nets, buffer overloaded ones
+# The routed repair reroutes around clock nets whose double-width rule it has taken off,
+# and in run clean_signoff_2 the router left three of them open, with Min_Area markers
+# where they stop, while it counted no violation of its own. Extraction shows such nets:
+# their resistor network falls into pieces (flow/spef_opens.py). This stage destroys
+# their wires and routes them again, and buffers the nets that the routed wires still
+# bring within 10% of a slew or capacitance limit (one net at 318 fF in that run).
+set stage_input 5_3_route_repair.odb
+source $::env(FLOW_SRC)/corners.tcl
+set ::clock_tree_built 1
+source $::env(FLOW_SRC)/timing.tcl
+source $::env(FLOW_SRC)/backend_timing.tcl
+source $::env(FLOW_SRC)/slack_table.tcl
+source $::env(FLOW_SRC)/spef_corners.tcl
+source $::env(FLOW_SRC)/buffer_loaded_nets.tcl
+set block [ord::get_db_block]
+set report_dir $::env(FLOW_DIR)/reports
+
+# Extract in a separate session and scale per corner
+set ::env(EXTRACT_INPUT) 5_3_route_repair.odb
+set ::env(EXTRACT_OUTPUT) 5_3_route_repair.spef
+exec openroad -no_init -exit $::env(FLOW_SRC)/extract_spef.tcl >@ stdout 2>@ stderr
+foreach {corner file} [write_corner_spefs $::env(FLOW_DIR)/5_3_route_repair.spef $::env(FLOW_DIR)/5_3_route_repair] {
+    if {$corner in {slow fast}} {
+        read_spef -corner $corner $file
+    }
+}
+slack_table route_eco_before
+
+# Nets whose extracted resistor network does not join all their pins: open nets
+set opens_text [exec python3 $::env(FLOW_SRC)/spef_opens.py $::env(FLOW_DIR)/5_3_route_repair.spef]
+set open_nets {}
+foreach line [split $opens_text "\n"] {
+    if {[regexp {^open (\S+)$} $line -> name]} {
+        # The SPEF escapes dots and brackets, the database only brackets
+        set net [$block findNet [string map {\\. .} $name]]
+        if {$net eq "NULL"} {
+            error "route_eco: open net $name is not in the database"
+        }
+        lappend open_nets $net
+    } elseif {[string match "spef_opens:*" $line]} {
+        puts "route_eco: $line"
+    }
+}
+puts "route_eco: [llength $open_nets] open nets: [lmap net $open_nets {$net getName}]"
+
+# Note pins and places, as the routed repair does, to find the nets that buffering changes
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+set before [net_signatures]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Buffer the overloaded nets in the room of the fill cells, and legalize only the new cells
+remove_fillers
+global_route -start_incremental
+buffer_loaded_nets route_eco
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+global_route -end_incremental
+
+# Destroy the wires of the open nets and of every net whose pins changed or moved
+set after [net_signatures]
+set destroyed 0
+foreach net $open_nets {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+}
+dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {$net in $open_nets} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr destroyed
+}
+puts "route_eco: $destroyed nets to route again"
+
+# Fill, route, and protect gates over the antenna ratio for up to two rounds
+proc fill {} {
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+}
+fill
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+detailed_route -output_drc $report_dir/5_4_route_drc.rpt -verbose 1
+set round 0
+while {[check_antennas] > 0 && $round < 2} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    check_placement
+    fill
+    detailed_route -output_drc $report_dir/5_4_route_drc.rpt -verbose 1
+    incr round
+}
+
+set violations [detailed_route_num_drvs]
+puts "route_eco: $violations violations left by the router"
+set antenna_nets [check_antennas -report_file $report_dir/5_4_route_antenna.rpt]
+puts "route_eco: $antenna_nets nets over the antenna ratio"
+check_placement
+write_db $::env(FLOW_DIR)/5_4_route_eco.odb
+if {$violations > 0} {
+    error "route_eco: $violations routing violations left"
+}

@@ -9,11 +9,14 @@ SIGNOFF_ARGS ?=
 # The project's own checks: what the sign-off command does not measure
 own-checks: gds
 	@echo "signoff: own checks"
-	$(MAKE) --no-print-directory xcheck
-	$(MAKE) --no-print-directory scan-sim
-	$(MAKE) --no-print-directory reports-final
-	python3 $(FLOW_SRC)/spef_opens.py --check $(F)/6_final.spef
-	$(OPENROAD) -python $(FLOW_SRC)/check_floorplan.py $(F)/3_3_place.odb
+	@status=0; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory reports-final || status=1; \
+	python3 $(FLOW_SRC)/spef_opens.py --check $(F)/6_final.spef || status=1; \
+	$(OPENROAD) -python $(FLOW_SRC)/check_floorplan.py $(F)/3_3_place.odb || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: own checks: FAIL"; else echo "signoff: own checks: PASS"; fi; \
+	exit $$status
 
 # The sign-off command runs even when an own check fails, and the target fails if either does
 signoff: gds

@@ -1,0 +1,68 @@
+Sign-off runs 2 and 3: clock rule, open clock nets and the routed ECO
+====================================================================
+
+Run ``clean_signoff_2``
+-----------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a fresh clone of commit ``916224a``
+(flow of ``73b9dbe``), with the stage databases of run ``clean_signoff_1`` up to scan
+stitching copied in, so that the flow ran from the clock tree on: tree 63 s, repair after
+the tree 106 s, global routing 504 s, detailed routing 1,426 s, routed repair 1,116 s
+(84 buffers on 43 overloaded nets, 32 hold buffers, the double-width rule taken off 445
+clock nets before routing again).
+
+The own clock report failed: 2.630 ns of insertion delay (limit 2.7) and 0.824 ns of skew
+(limit 0.6). Sign-off:
+
+.. code-block:: text
+
+   FAIL  parasitics   3 of 45770 loaded nets have no or partial parasitics (unrouted or open?):
+         clknet_0_gen_channel\[0\].u_channel.u_cic.ring_high_clk, clknet_1_0_1_clk_smp,
+         clknet_3_1_0_u_decision.u_schedule.dwell_clk
+   FAIL  electrical   capacitance/func/slow_1p08V_125C: 1 pins over; worst _46719_/Y 318.2 fF
+   FAIL  routing      opens: 3 of 45971 signal nets open; rules/Min_Area/Metal4: 2; Metal5: 2
+   FAIL  lvs          opens: 3 opens, the same nets
+   PASS  slack, clocks, antenna, and the other checks that had run
+
+The three open nets are clock nets whose double-width rule the routed repair had taken
+off: the router reworked them in its repair pass, left each in two pieces with Min_Area
+markers where they stop, and counted no violation of its own. The 318 fF net was within
+10% of its limit on none of the routed repair's extracted wires, and over it after the
+repair's own rerouting.
+
+Fix: stage ``5_4_route_eco`` (``flow/route_eco.tcl``) extracts the repaired database,
+finds the nets whose resistor network does not join all their pins
+(``flow/spef_opens.py``: it lists exactly these three nets on this run's final SPEF and
+none on that of ``clean_signoff_1``), destroys their wires and routes them again, and
+buffers the nets still within 10% of a slew or capacitance limit. ``make signoff`` checks
+the final SPEF for open nets.
+
+Run ``clean_signoff_3``
+-----------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a fresh clone of commit ``bc2ff67``,
+with the stage databases of ``clean_signoff_2`` copied in: only the ECO stage (1,242 s:
+3 open nets and 21 nets around 15 new buffers on 6 overloaded nets routed again, 0
+router violations, 0 antenna nets), the final stage and the GDS ran. The flow's own
+final timing at sign-off's RC scale:
+
+.. code-block:: text
+
+   final: slow   setup     0.150      0.000         0
+   final: fast   hold      0.050      0.000         0
+   spef_opens: 0 of 45785 nets open
+
+Own checks: ``make xcheck``, the scan shift simulation through all eight chains, the
+freeze and sample-bus report and the SRAM read-path report passed; the clock report
+failed on skew:
+
+.. code-block:: text
+
+   clock_report: earliest 1.831 ns at u_decision.u_search.power_mid[26]_reg/CLK
+   clock_report: latest   2.646 ns at u_wideband.clip_level[9]_reg/CLK
+   clock_report: insertion_delay_ns 2.646 limit 2.7
+   clock_report: skew_ns 0.815 limit 0.6
+
+That failure stopped the rest of the own-check recipe; the open-net check and the
+floorplan check were run by hand on this run's database and passed, and the recipe now
+runs every own check before it fails (commit after ``358418b``).

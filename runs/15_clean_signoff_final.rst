@@ -22,11 +22,17 @@ The own clock report failed: 2.630 ns of insertion delay (limit 2.7) and 0.824 n
    FAIL  electrical   capacitance/func/slow_1p08V_125C: 1 pins over; worst _46719_/Y 318.2 fF
    FAIL  routing      opens: 3 of 45971 signal nets open; rules/Min_Area/Metal4: 2; Metal5: 2
    FAIL  lvs          opens: 3 opens, the same nets
-   PASS  slack, clocks, antenna, and the other checks that had run
+   FAIL  drc          rule/M4.d: 2 of 'Min. Metal4 area (µm²) = 0.144' at (647.52, 750.54),
+                      (647.52, 723.66); rule/M5.d: 2 at (148.32, 871.50), (739.20, 764.82)
+   SIGNOFF FAIL pointer_agc (not signed off): 24 passed; failed: routing, drc, lvs,
+   parasitics, electrical
+
+Slack, clocks (clock-pin slew and port skew) and antenna passed. The run took 7,633 s,
+the DRC decks 4,096 s of it.
 
 The three open nets are clock nets whose double-width rule the routed repair had taken
 off: the router reworked them in its repair pass, left each in two pieces with Min_Area
-markers where they stop, and counted no violation of its own. The 318 fF net was within
+markers where they stop (the four DRC markers), and counted no violation of its own. The 318 fF net was within
 10% of its limit on none of the routed repair's extracted wires, and over it after the
 repair's own rerouting.
 

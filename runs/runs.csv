@@ -38,5 +38,5 @@ route_repair_ndr,2026-12-20,d0aed41+flow,6_final,0.040,0.000,-0.080,0,0,,routed 
 route_repair_locked,2026-12-20,87764b2,6_final,-0.150,-0.150,0.040,0,0,1404967,flow without the clock rule through routed repair at sign-off's RC scale: 76 hold buffers and 3 repair buffers; 0 router violations and 0 antenna nets after one round; no clock net rerouted; bin_power[17] at 3.02 ns slew and two flops over 300 fF left; five clock buffers over fanout 8 from the far-sink buffers
 route_repair_ndr_off,2026-12-20,73b9dbe~,6_final,-0.030,-0.050,0.030,0,0,1394964,routed repair of final_route with the clock rule taken off before rerouting: clock wires kept as routed; own clock report 2.380 ns insertion and 0.550 ns skew; 24 nets buffered at their driver; SRAM BIST address pins at 0.63 ns against 0.60 and one repair buffer at fanout 20 left
 clean_signoff_1,2026-12-21,87764b2,signoff,0.069,0.000,0.005,0,0,1404967,make signoff from a clean checkout; SIGNOFF FAIL: 25 passed; antenna slack and clock slew clean but failed on stale pending rows; electrical open (1 slew 2 capacitance 5 clock fanout); own clock report 2.737 ns insertion and 0.754 ns skew; sign-off clock latency 2.116 ns and skew 0.581 ns; 59.2 mW
-clean_signoff_2,2026-12-21,916224a,signoff,,,,0,,1405897,make signoff with the clock rule kept and taken off before the routed repair (build of clean_signoff_1 reused up to scan stitching); routing failed: 3 clock nets open with 4 Min_Area markers where the rule had been taken off; parasitics failed on the same nets; one 318 fF capacitance miss; own clock report 2.630 ns insertion and 0.824 ns skew; slack and clocks passed
+clean_signoff_2,2026-12-21,916224a,signoff,,,,0,,1405897,make signoff with the clock rule kept and taken off before the routed repair (build of clean_signoff_1 reused up to scan stitching); SIGNOFF FAIL: 24 passed; routing lvs parasitics and drc failed on 3 clock nets left open with 4 Min_Area markers where the rule had been taken off; one 318 fF capacitance miss; slack and clocks passed; own clock report 2.630 ns insertion and 0.824 ns skew
 cts_far_on_leaf,2026-12-21,358418b+cts,4_1_cts,,,,,,,experiment: buffers for far sinks driven from the leaf net instead of its parent: own clock report at the clock-tree estimate 0.532 ns skew and 2.477 ns insertion against 0.628 and 2.445 for the parent form of clean_signoff_2; not routed

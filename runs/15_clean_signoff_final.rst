@@ -72,3 +72,17 @@ failed on skew:
 That failure stopped the rest of the own-check recipe; the open-net check and the
 floorplan check were run by hand on this run's database and passed, and the recipe now
 runs every own check before it fails (commit after ``358418b``).
+
+Its sign-off run (5,294 s for the whole ``make``, the DRC decks 3,699 s):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3699 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS pointer_agc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``make`` returned 2, because the own clock report failed. Sign-off's figures: setup
++0.407 ns and hold +0.066 ns at worst over both modes and all corners, clock latency
+1.953 ns (mean arrival, slow corner), clock skew 0.774 ns, clock-pin slew 37.5 ps, IR
+drop 0.14%, power 58.9 mW, 0 DRC markers, LVS clean. ``runs/signoff.csv`` is this run's
+``--record`` output. The skew miss stands in ``signoff/pending`` as a project row.

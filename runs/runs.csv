@@ -40,3 +40,4 @@ route_repair_ndr_off,2026-12-20,73b9dbe~,6_final,-0.030,-0.050,0.030,0,0,1394964
 clean_signoff_1,2026-12-21,87764b2,signoff,0.069,0.000,0.005,0,0,1404967,make signoff from a clean checkout; SIGNOFF FAIL: 25 passed; antenna slack and clock slew clean but failed on stale pending rows; electrical open (1 slew 2 capacitance 5 clock fanout); own clock report 2.737 ns insertion and 0.754 ns skew; sign-off clock latency 2.116 ns and skew 0.581 ns; 59.2 mW
 clean_signoff_2,2026-12-21,916224a,signoff,,,,0,,1405897,make signoff with the clock rule kept and taken off before the routed repair (build of clean_signoff_1 reused up to scan stitching); SIGNOFF FAIL: 24 passed; routing lvs parasitics and drc failed on 3 clock nets left open with 4 Min_Area markers where the rule had been taken off; one 318 fF capacitance miss; slack and clocks passed; own clock report 2.630 ns insertion and 0.824 ns skew
 cts_far_on_leaf,2026-12-21,358418b+cts,4_1_cts,,,,,,,experiment: buffers for far sinks driven from the leaf net instead of its parent: own clock report at the clock-tree estimate 0.532 ns skew and 2.477 ns insertion against 0.628 and 2.445 for the parent form of clean_signoff_2; not routed
+clean_signoff_3,2026-12-21,bc2ff67,signoff,0.407,0.000,0.066,0,0,1406257,make signoff with the routed ECO stage (build of clean_signoff_2 reused to the routed repair): SIGNOFF PASS with 29 checks; 3 open clock nets rerouted and 15 buffers on 6 nets; clock-pin slew 37.5 ps; sign-off clock latency 1.953 ns and skew 0.774 ns; own clock report 2.646 ns insertion and 0.815 ns skew (skew missed); IR 0.14%; 58.9 mW

@@ -71,7 +71,7 @@ failed on skew:
 
 That failure stopped the rest of the own-check recipe; the open-net check and the
 floorplan check were run by hand on this run's database and passed, and the recipe now
-runs every own check before it fails (commit after ``358418b``).
+runs every own check before it fails (commit ``a115127``).
 
 Its sign-off run (5,294 s for the whole ``make``, the DRC decks 3,699 s):
 

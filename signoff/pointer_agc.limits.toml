@@ -84,3 +84,10 @@ max = 2900
 [[goal]]
 figure = "bench_fast_attack_cycles"
 max = 6
+
+# Outline at RTL freeze: 54% starting utilization of the scan netlist (642,020 um2) and
+# the six macros (631,983 um2) gives a 2,359,000 um2 core at 1.6:1; the die adds the
+# core margins and row rounding
+[[goal]]
+figure = "die_area_um2"
+max = 2440000

@@ -1,6 +1,4 @@
 # Buffers for nets that routing overloads, named PREFIX_buffer_N and PREFIX_net_N
-# The routed repair (flow/route_repair.tcl) holds its own copy of this procedure, which
-# built the database of run clean_signoff_2; it moves here when that stage next changes.
 # Drive each net that the extracted wires take within 10% of the slow corner's slew or
 # capacitance limit through new buffers. repair_design does not see these
 # nets here: with no estimate in this session it times nets as if they had no wires

@@ -48,6 +48,55 @@ foreach item $arrivals {
     }
 }
 
+# Bands between the macro rows, from the macros' outlines
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set rows_west 1e12
+set middle_bottom 1e12
+set middle_top -1e12
+foreach inst [$block getInsts] {
+    if {![$inst isBlock]} continue
+    set box [$inst getBBox]
+    set rows_west [expr {min($rows_west, [$box xMin])}]
+    if {[string match *frame1* [$inst getName]]} {
+        set middle_bottom [expr {min($middle_bottom, [$box yMin])}]
+        set middle_top [expr {max($middle_top, [$box yMax])}]
+    }
+}
+if {$middle_top < 0} {
+    error "clock_report: no middle macro row (frame1) found"
+}
+proc sink_region {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[$inst isBlock]} {
+        return "macro pins"
+    }
+    lassign [$inst getLocation] x y
+    if {$x < $::rows_west} {
+        return "west band"
+    } elseif {$y >= $::middle_top} {
+        return "north band"
+    } elseif {$y < $::middle_bottom} {
+        return "south band"
+    }
+    return "middle row"
+}
+
+# Earliest and latest arrival by region
+set region_arrivals [dict create]
+foreach pin $sinks {
+    dict lappend region_arrivals [sink_region $pin] [get_property $pin arrival_max_rise]
+}
+puts [format "clock_report: %-12s %6s %9s %9s %9s" region sinks earliest latest spread]
+foreach region {"west band" "north band" "south band" "middle row" "macro pins"} {
+    if {![dict exists $region_arrivals $region]} continue
+    set values [lsort -real [dict get $region_arrivals $region]]
+    set low [lindex $values 0]
+    set high [lindex $values end]
+    puts [format "clock_report: %-12s %6d %9.3f %9.3f %9.3f" $region [llength $values] $low $high [expr {$high - $low}]]
+}
+
 # Judge against the specification's limits
 set status PASS
 if {$latest > $limit_latency || $skew > $limit_skew} {

@@ -4,104 +4,195 @@ source $::env(FLOW_SRC)/corners.tcl
 source $::env(FLOW_SRC)/timing.tcl
 source $::env(FLOW_SRC)/backend_timing.tcl
 
-# Build the tree from buffers, in clusters of at most 8 for IHP's fanout limit
-estimate_parasitics -placement
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 120 \
-    -distance_between_buffers 200 -apply_ndr none
-set_propagated_clock [all_clocks]
-
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set max_fanout 8
+set tree_master [[ord::get_db] findMaster sg13g2_buf_16]
 set copy_master [[ord::get_db] findMaster sg13g2_buf_8]
 
-# Give sinks far from their leaf buffer a buffer of their own on the same input, at their
-# centroid. Where a gated clock's registers lie apart, the tree builder can hang a group of
-# them on a leaf buffer 500 um away: such a wire gave 374 ps of clock slew at the typical
-# corner (run first_signoff), against the 150 ps limit. A new buffer keeps the depth of the
-# tree, so such sinks arrive close to the others of the same clock.
-set dbu [$block getDbUnitsPerMicron]
-set far_limit [expr {150 * $dbu}]
-set group_span [expr {100 * $dbu}]
-set far_buffers 0
+# Clone the gates by register cluster and place each at its registers' centroid
+source $::env(FLOW_SRC)/clock_gates.tcl
+detailed_placement
+
+# Location of a pin, or of its instance's centre where the pin has no shape
 proc pin_location {iterm} {
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lassign [inst_center [$iterm getInst]] x y
     }
     return [list $x $y]
 }
-foreach net [sta::find_all_clk_nets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set buffer [$driver getInst]
-    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
-    lassign [pin_location $driver] driver_x driver_y
-    set far {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        # Only registers and clock gates: the tree's own buffers and dummy loads, and the
-        # macros, whose clock branch is set below, keep their places
-        set load [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$load getMaster] getName]] || [string match clkload* [$load getName]] || [$load isBlock]} continue
-        lassign [pin_location $iterm] x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
-            lappend far [list $x $y $iterm]
-        }
+
+# Centroid of items {x y payload}
+proc centroid {items} {
+    set sum_x 0
+    set sum_y 0
+    foreach item $items {
+        incr sum_x [lindex $item 0]
+        incr sum_y [lindex $item 1]
     }
-    if {[llength $far] == 0} continue
-    set input [[$buffer findITerm A] getNet]
-    # Group the far sinks: each group takes every left sink within the span of its first
-    set far [lsort -integer -index 0 $far]
-    set group 0
-    while {[llength $far] > 0} {
-        lassign [lindex $far 0] first_x first_y
-        set members {}
-        set rest {}
-        foreach item $far {
-            lassign $item x y
-            if {[llength $members] < $max_fanout && abs($x - $first_x) <= $group_span && abs($y - $first_y) <= $group_span} {
-                lappend members $item
-            } else {
-                lappend rest $item
-            }
-        }
-        set far $rest
-        incr group
-        set name "[$buffer getName]_far$group"
-        set copy [odb::dbInst_create $block $copy_master $name]
-        set copy_net [odb::dbNet_create $block "[$net getName]_far$group"]
-        $copy_net setSigType CLOCK
-        [$copy findITerm A] connect $input
-        [$copy findITerm X] connect $copy_net
-        set sum_x 0
-        set sum_y 0
-        foreach member $members {
-            lassign $member x y iterm
-            $iterm disconnect
-            $iterm connect $copy_net
-            incr sum_x $x
-            incr sum_y $y
-        }
-        $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-        $copy setPlacementStatus PLACED
-        incr far_buffers
-        puts "cts: [$net getName] gives [llength $members] sinks over 150 um away to $name"
-    }
-}
-puts "cts: $far_buffers buffers for far sinks"
-if {$far_buffers > 0} {
-    detailed_placement
+    return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
 }
 
+# A clock buffer at x y (database units) driving a new net, with the items' pins moved onto it
+proc drive_items {name master items x y} {
+    set inst [odb::dbInst_create $::block $master $name]
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    foreach item $items {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Bands between the macro rows: the west band beside the rows, and the north and south
+# bands split at the middle of the middle row, whose pins face south
+set rows_west 1e12
+set middle_bottom 1e12
+set middle_top -1e12
+foreach inst [$block getInsts] {
+    if {![$inst isBlock]} continue
+    set box [$inst getBBox]
+    set rows_west [expr {min($rows_west, [$box xMin])}]
+    if {[string match *frame1* [$inst getName]]} {
+        set middle_bottom [expr {min($middle_bottom, [$box yMin])}]
+        set middle_top [expr {max($middle_top, [$box yMax])}]
+    }
+}
+if {$middle_top < 0} {
+    error "cts: no middle macro row (frame1) found"
+}
+set band_split [expr {($middle_bottom + $middle_top) / 2}]
+
+# Sort the free sinks of clk_smp into the bands, and keep the gates and the bin-power
+# memory for the upper tree
+set bins [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist" *]
+if {[llength $bins] != 1} {
+    error "cts: expected one RM_IHPSG13_2P_512x32_c2_bm_bist, found [llength $bins]"
+}
+set bins_inst [sta::sta_to_db_inst $bins]
+set band_items [dict create west {} north {} south {}]
+set macro_items [dict create]
+set upper {}
+foreach iterm [[$block findNet clk_smp] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    lassign [pin_location $iterm] x y
+    if {[$inst isBlock]} {
+        dict lappend macro_items $inst [list $x $y $iterm]
+    } elseif {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend upper [list $x $y $iterm]
+    } elseif {$x < $rows_west} {
+        dict lappend band_items west [list $x $y $iterm]
+    } elseif {$y >= $band_split} {
+        dict lappend band_items north [list $x $y $iterm]
+    } else {
+        dict lappend band_items south [list $x $y $iterm]
+    }
+}
+if {[dict size $macro_items] != 6 || [llength [dict get $macro_items $bins_inst]] != 4} {
+    error "cts: expected six macros on clk_smp, with the four clock pins of [$bins_inst getName]"
+}
+
+# Give each compact group of at most tap_size free sinks in a band a tap buffer
+set tap_size 200
+set leaf_nets {}
+foreach band {west north south} {
+    set index 0
+    foreach group [bisect_items [dict get $band_items $band] $tap_size] {
+        incr index
+        lassign [centroid $group] x y
+        set tap [drive_items clk_smp_tap_${band}_$index $tree_master $group $x $y]
+        lappend upper [list $x $y [$tap findITerm A]]
+        lappend leaf_nets [[[$tap findITerm X] getNet] getName]
+        puts [format "cts: tap %-22s %4d sinks at %.0f %.0f um" [$tap getName] [llength $group] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+}
+
+# Each macro takes its clock pins from a tap of its own at the pins, in the band that they
+# face. The bin-power memory's tap is balanced ahead of the registers for its read path.
+foreach macro [dict keys $macro_items] {
+    set items [dict get $macro_items $macro]
+    lassign [centroid $items] x y
+    set name [expr {$macro eq $bins_inst ? "clk_smp_tap_bins" : "clk_smp_tap_[lindex [split [$macro getName] .] 0]"}]
+    set tap [drive_items $name $copy_master $items $x $y]
+    lappend upper [list $x $y [$tap findITerm A]]
+}
+
+# Build the upper tree level by level, so that every tap and gate lies at the same depth.
+# Each level splits its loads into compact groups of at most 8 with a buffer at each
+# group's centroid.
+set level 1
+while {[llength $upper] > $max_fanout} {
+    set next {}
+    set index 0
+    foreach group [bisect_items $upper $max_fanout] {
+        incr index
+        lassign [centroid $group] x y
+        set buffer [drive_items clk_smp_L${level}_$index $tree_master $group $x $y]
+        lappend next [list $x $y [$buffer findITerm A]]
+    }
+    puts "cts: upper level $level has [llength $next] buffers"
+    set upper $next
+    incr level
+}
+lassign [centroid $upper] center_x center_y
+set center [drive_items clk_smp_center $tree_master $upper $center_x $center_y]
+
+# Trunk from the clock pin north up the west band and east to the centre, with a buffer
+# every trunk_pitch, so that the port drives one short wire
+set trunk_pitch [expr {500 * $dbu}]
+set core [$block getCoreArea]
+set pin_box [[$block findBTerm clk_smp] getBBox]
+set pin_x [expr {max([$pin_box xMin], [$core xMin]) + 2 * $dbu}]
+set pin_y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax])}]
+set trunk_length [expr {abs($center_y - $pin_y) + abs($center_x - $pin_x)}]
+set stages [expr {max(1, int(ceil($trunk_length / double($trunk_pitch))))}]
+set load [list [list $center_x $center_y [$center findITerm A]]]
+for {set stage [expr {$stages - 1}]} {$stage >= 1} {incr stage -1} {
+    # Point at this distance along the path, north first
+    set distance [expr {$stage * $trunk_length / double($stages)}]
+    set rise [expr {abs($center_y - $pin_y)}]
+    if {$distance <= $rise} {
+        set x $pin_x
+        set y [expr {int($pin_y + ($center_y > $pin_y ? 1 : -1) * $distance)}]
+    } else {
+        set x [expr {int($pin_x + ($center_x > $pin_x ? 1 : -1) * ($distance - $rise))}]
+        set y $center_y
+    }
+    set buffer [drive_items clk_smp_trunk_$stage $tree_master $load $x $y]
+    set load [list [list $x $y [$buffer findITerm A]]]
+}
+set root [drive_items clk_smp_root_buffer $tree_master $load $pin_x $pin_y]
+[$root findITerm A] connect [$block findNet clk_smp]
+puts "cts: trunk of $stages stages over [expr {$trunk_length / $dbu}] um to the centre at\
+    [expr {$center_x / $dbu}] [expr {$center_y / $dbu}] um"
+detailed_placement
+
+# Subtrees below the taps and gates from the tree builder, in clusters of at most 8 for
+# IHP's fanout limit. clk_cfg gets its whole tree here.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+lappend leaf_nets clk_cfg
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [join $leaf_nets " "] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 120 \
+    -distance_between_buffers 200 -apply_ndr none
+set_propagated_clock [all_clocks]
 
 # Split the loads of a clock buffer over the fanout limit among copies of it. Where a gated
 # subtree spans less than the buffer distance, the tree builder hangs every branch on its
 # first buffer. Copies on the same input keep the depth of the subtree, and copies of
 # sg13g2_buf_8 keep the load on the clock gate near that of the one sg13g2_buf_16.
-# The buffers for far sinks above add loads to their parents, so this comes after them.
 set copies 0
 foreach net [sta::find_all_clk_nets] {
     set driver [$net getFirstOutput]
@@ -170,101 +261,25 @@ if {[llength $over] > 0} {
     error "cts: clock nets over the fanout limit of $max_fanout: [join $over {, }]"
 }
 
-# Drive each tree from a root buffer at its clock pin, so that the port's driver sees a short
-# wire. The tree builder skips a net that already has a buffer, so this follows the tree.
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-foreach clock {clk_smp clk_cfg} {
-    set box [[$block findBTerm $clock] getBBox]
-    set x [expr {max([$box xMin], [$core xMin]) / double($dbu) + 2.0}]
-    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax]) / double($dbu)}]
-    if {[$box xMin] > [$core xMax]} {
-        set x [expr {[$core xMax] / double($dbu) - 12.0}]
-    }
-    insert_buffer -net $clock -buffer_cell sg13g2_buf_16 -location [list $x $y] \
-        -buffer_name ${clock}_root_buffer -net_name ${clock}_root
+
+# Drive clk_cfg from a root buffer at its pin, so that the port's driver sees a short wire
+set box [[$block findBTerm clk_cfg] getBBox]
+set x [expr {[$box xMin] / double($dbu)}]
+set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax]) / double($dbu)}]
+if {[$box xMin] > [$core xMax]} {
+    set x [expr {[$core xMax] / double($dbu) - 12.0}]
+} else {
+    set x [expr {max($x, [$core xMin] / double($dbu)) + 2.0}]
 }
+insert_buffer -net clk_cfg -buffer_cell sg13g2_buf_16 -location [list $x $y] \
+    -buffer_name clk_cfg_root_buffer -net_name clk_cfg_root
 detailed_placement
 
-# Clock the bin-power memory early. Its read path leaves under 0.5 ns of the cycle, and the
-# tree builder delays the macro branch to the flops' level with a chain of buffers. Hang
-# both clock pins on an earlier net of that chain and remove the buffers left without load.
-estimate_parasitics -placement
-set limit_skew 0.6
-set margin 0.05
-set offset 0.3
-set sinks [all_registers -clock clk_smp -clock_pins]
-set latest 0.0
-foreach pin $sinks {
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-}
-set bins [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist" *]
-if {[llength $bins] != 1} {
-    error "cts: expected one RM_IHPSG13_2P_512x32_c2_bm_bist, found [llength $bins]"
-}
-set bins_inst [sta::sta_to_db_inst $bins]
-set leaf_net [[$bins_inst findITerm B_CLK] getNet]
-set clock_pins {}
-foreach iterm [$leaf_net getITerms] {
-    if {[$iterm getInst] eq $bins_inst} {
-        lappend clock_pins $iterm
-    }
-}
-set now [get_property [get_pins [get_full_name $bins]/B_CLK] arrival_max_rise]
-set target [expr {max($now - $offset, $latest - $limit_skew + $margin)}]
-puts [format "cts: [$bins_inst getName] clock at %.3f ns, latest sink %.3f ns, target %.3f ns" $now $latest $target]
-
-# Loads of a net other than the tree builder's dummy loads
-proc real_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal] && ![string match clkload* [[$iterm getInst] getName]]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
-
-# Walk up the chain of single-load buffers above the macro
-set chosen $leaf_net
-set net $leaf_net
-set below [llength $clock_pins]
-while {[llength [real_loads $net]] == $below} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set buffer [$driver getInst]
-    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} break
-    set upper [[$buffer findITerm A] getNet]
-    if {[get_property [get_pins [$buffer getName]/A] arrival_max_rise] < $target} break
-    set chosen $upper
-    set net $upper
-    set below 1
-}
-if {$chosen ne $leaf_net} {
-    foreach iterm $clock_pins {
-        $iterm disconnect
-        $iterm connect $chosen
-    }
-
-    # Remove the buffers and dummy loads left without a load
-    set net $leaf_net
-    while {$net ne $chosen && [llength [real_loads $net]] == 0} {
-        set buffer [[$net getFirstOutput] getInst]
-        set upper [[$buffer findITerm A] getNet]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} {
-                odb::dbInst_destroy [$iterm getInst]
-            }
-        }
-        puts "cts: remove [$buffer getName]"
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-        set net $upper
-    }
-}
-estimate_parasitics -placement
-set now [get_property [get_pins [get_full_name $bins]/B_CLK] arrival_max_rise]
-puts [format "cts: [$bins_inst getName] clock now at %.3f ns on net [$chosen getName]" $now]
+# Balance the taps and gates: each one whose sinks arrive early gets delay buffers in front
+# of it, until its latest sink is within a pad step of the latest sink of the tree. The
+# bin-power memory is balanced to bins_offset ahead of that, for its read path.
+source $::env(FLOW_SRC)/clock_balance.tcl
+balance_clock_tree
 
 global_connect
 report_clock_latency -clocks clk_smp

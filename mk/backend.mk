@@ -16,7 +16,7 @@ gds: $(F)/6_final.gds
 
 $(eval $(call stage,3_4_scan_stitch,$(F)/3_3_place.odb $(FLOW_SRC)/scan_stitch.py $(FLOW_SRC)/load.tcl $(FLOW_SRC)/timing.tcl $(SDC_FUNC),,\
     $(OPENROAD) -python $(FLOW_SRC)/scan_stitch.py))
-$(eval $(call stage,4_1_cts,$(F)/3_4_scan_stitch.odb $(FLOW_SRC)/cts.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(SDC_FUNC),,\
+$(eval $(call stage,4_1_cts,$(F)/3_4_scan_stitch.odb $(FLOW_SRC)/cts.tcl $(FLOW_SRC)/clock_gates.tcl $(FLOW_SRC)/clock_balance.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(SDC_FUNC),,\
     $(OPENROAD) $(FLOW_SRC)/cts.tcl))
 $(eval $(call stage,4_2_cts_repair,$(F)/4_1_cts.odb $(FLOW_SRC)/cts_repair.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(FLOW_SRC)/slack_table.tcl $(FLOW_SRC)/rebuffer_strings.tcl $(SDC_FUNC),,\
     $(OPENROAD) $(FLOW_SRC)/cts_repair.tcl))
@@ -24,7 +24,7 @@ $(eval $(call stage,5_1_grt,$(F)/4_2_cts_repair.odb $(FLOW_SRC)/global_route.tcl
     $(OPENROAD) $(FLOW_SRC)/global_route.tcl))
 $(eval $(call stage,5_2_route,$(F)/5_1_grt.odb $(FLOW_SRC)/detail_route.tcl $(FLOW_SRC)/load.tcl,,\
     $(OPENROAD) $(FLOW_SRC)/detail_route.tcl))
-$(eval $(call stage,5_3_route_repair,$(F)/5_2_route.odb $(FLOW_SRC)/route_repair.tcl $(FLOW_SRC)/extract_spef.tcl $(FLOW_SRC)/spef_corners.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(FLOW_SRC)/slack_table.tcl $(SDC_FUNC),,\
+$(eval $(call stage,5_3_route_repair,$(F)/5_2_route.odb $(FLOW_SRC)/route_repair.tcl $(FLOW_SRC)/buffer_loaded_nets.tcl $(FLOW_SRC)/extract_spef.tcl $(FLOW_SRC)/spef_corners.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(FLOW_SRC)/slack_table.tcl $(SDC_FUNC),,\
     $(OPENROAD) $(FLOW_SRC)/route_repair.tcl))
 $(eval $(call stage,5_4_route_eco,$(F)/5_3_route_repair.odb $(FLOW_SRC)/route_eco.tcl $(FLOW_SRC)/buffer_loaded_nets.tcl $(FLOW_SRC)/spef_opens.py $(FLOW_SRC)/extract_spef.tcl $(FLOW_SRC)/spef_corners.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(FLOW_SRC)/slack_table.tcl $(SDC_FUNC),,\
     $(OPENROAD) $(FLOW_SRC)/route_eco.tcl))

@@ -11,6 +11,19 @@ synth = "$flow_dir/1_synth.v"
 odb = "$flow_dir/$final.odb"
 gds = "$flow_dir/$final.gds"
 
+# Hand-off views that make views writes and views/ keeps
+[[rebuilt]]
+committed = "views/pointer_agc.lef"
+built = "$flow_dir/views/pointer_agc.lef"
+
+[[rebuilt]]
+committed = "views/pointer_agc_*.lib"
+built = "$flow_dir/views/pointer_agc_*.lib"
+
+[[rebuilt]]
+committed = "views/pointer_agc_*.sdc"
+built = "$flow_dir/views/pointer_agc_*.sdc"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

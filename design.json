@@ -71,7 +71,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=gain_steps",
+      "+test=gain_steps+write_at_start",
       "+test=dwell_n1",
       "+test=dwell_n16",
       "+test=burst",

@@ -86,6 +86,14 @@ cycles each way. ``reg_ack`` stays low while either domain is in reset. A
 request that is held high across a reset of either domain is served once both
 are out of reset.
 
+With both domains out of reset, a request is taken at the first rising edge
+of ``clk_cfg`` at which ``reg_req`` is high, once ``reg_ack`` has been low for
+three ``clk_cfg`` cycles. A write is loaded into its register at the fifth
+rising edge of ``clk_smp`` after that edge, and the register holds the new
+value from the cycle that this edge begins. The request crosses a two-flop
+synchronizer, so in silicon the load can also fall on the sixth edge when a
+``clk_smp`` edge follows the ``clk_cfg`` edge closely.
+
 
 Registers
 ---------
@@ -93,35 +101,35 @@ Registers
 Addresses are word addresses. Reads of addresses not listed return 0. Writes
 to them, and to read-only registers, are ignored. Bits not listed read 0.
 
-=======  ==================  ======  ============  =======================================================
-Addr     Name                Access  Reset         Bits
-=======  ==================  ======  ============  =======================================================
-0x00     ``ID``              RO      0x50414743    block identifier
-0x01     ``CONTROL``         RW      0             [0] ``RUN``
-0x02     ``STATUS``          RO      0             [0] running, [1] histogram sweep, [2] BIST running,
-                                                   [3] fast-attack floor (sticky until reported),
-                                                   [12:8] words in the report FIFO
-0x03     ``DWELL_LENGTH``    RW      16384         [23:0] measured samples
-0x04     ``FRAMES``          RW      0             [2:0] frames averaged is ``2^FRAMES``, 5 to 7 act as 4
-0x05     ``SETTLE``          RW      64            [15:0] freeze length in ``clk_smp`` cycles, 0 acts as 1
-0x06     ``GAIN_INIT``       RW      32            [5:0] code of a first dwell
-0x07     ``GAIN_LIMITS``     RW      0x3F00        [5:0] ``GAIN_MIN``, [13:8] ``GAIN_MAX``
-0x08     ``GAIN_STEPS``      RW      0x060201      [5:0] ``SLOW_UP``, [13:8] ``SLOW_DOWN``, [21:16] ``FA_STEP``
-0x09     ``TARGET_LOW``      RW      0x010000      [23:0] mean power below which the gain rises
-0x0A     ``TARGET_HIGH``     RW      0x040000      [23:0] mean power above which the gain falls
-0x0B     ``CLIP_LEVEL``      RW      2000          [11:0] a sample clips when ``|I|`` or ``|Q|`` reaches it
-0x0C     ``FAST_ATTACK``     RW      0x0410        [6:0] ``FA_WINDOW`` (1 to 64, 0 and above 64 act as 64),
-                                                   [14:8] ``FA_THRESHOLD`` (0 turns fast attack off)
-0x0D     ``NOTCH_THRESHOLD`` RW      0x00010000    [31:0] least averaged bin power of a blocker
-0x0E     ``HIST_CLIP_BIN``   RW      240           [7:0] first bin of the histogram clip count
-0x10     ``DWELL_INDEX``     RO      0             [15:0] index of the current or last dwell
-0x11     ``GAIN_CODE``       RO      0             [5:0] gain register
-0x12     ``REPORT_DROPS``    RO      0             [15:0] reports dropped since reset, saturating
-0x13     ``BIST_STATUS``     RO      0             [0] done, [6:1] fail bits as ``bist_fail``
-0x14     ``FFT_CYCLES``      RO      0             [11:0] longest frame transform since reset, in cycles
-0x20+2c  ``CH_FREQ``         RW      0             [23:0] NCO frequency of channel ``c``, 2^24 is the sample rate
-0x21+2c  ``CH_DECIM``        RW      3             [2:0] ``D``, decimation ``2^D``, below 3 acts as 3, above 6 as 6
-=======  ==================  ======  ============  =======================================================
+=======  ===================  ======  ============  =======================================================
+Addr     Name                 Access  Reset         Bits
+=======  ===================  ======  ============  =======================================================
+0x00     ``ID``               RO      0x50414743    block identifier
+0x01     ``CONTROL``          RW      0             [0] ``RUN``
+0x02     ``STATUS``           RO      0             [0] running, [1] histogram sweep, [2] BIST running,
+                                                    [3] fast-attack floor (sticky until reported),
+                                                    [12:8] words in the report FIFO
+0x03     ``DWELL_LENGTH``     RW      16384         [23:0] measured samples
+0x04     ``FRAMES``           RW      0             [2:0] frames averaged is ``2^FRAMES``, 5 to 7 act as 4
+0x05     ``SETTLE``           RW      64            [15:0] freeze length in ``clk_smp`` cycles, 0 acts as 1
+0x06     ``GAIN_INIT``        RW      32            [5:0] code of a first dwell
+0x07     ``GAIN_LIMITS``      RW      0x3F00        [5:0] ``GAIN_MIN``, [13:8] ``GAIN_MAX``
+0x08     ``GAIN_STEPS``       RW      0x060201      [5:0] ``SLOW_UP``, [13:8] ``SLOW_DOWN``, [21:16] ``FA_STEP``
+0x09     ``TARGET_LOW``       RW      0x010000      [23:0] mean power below which the gain rises
+0x0A     ``TARGET_HIGH``      RW      0x040000      [23:0] mean power above which the gain falls
+0x0B     ``CLIP_LEVEL``       RW      2000          [11:0] a sample clips when ``|I|`` or ``|Q|`` reaches it
+0x0C     ``FAST_ATTACK``      RW      0x0410        [6:0] ``FA_WINDOW`` (1 to 64, 0 and above 64 act as 64),
+                                                    [14:8] ``FA_THRESHOLD`` (0 turns fast attack off)
+0x0D     ``NOTCH_THRESHOLD``  RW      0x00010000    [31:0] least averaged bin power of a blocker
+0x0E     ``HIST_CLIP_BIN``    RW      240           [7:0] first bin of the histogram clip count
+0x10     ``DWELL_INDEX``      RO      0             [15:0] index of the current or last dwell
+0x11     ``GAIN_CODE``        RO      0             [5:0] gain register
+0x12     ``REPORT_DROPS``     RO      0             [15:0] reports dropped since reset, saturating
+0x13     ``BIST_STATUS``      RO      0             [0] done, [6:1] fail bits as ``bist_fail``
+0x14     ``FFT_CYCLES``       RO      0             [11:0] longest frame transform since reset, in cycles
+0x20+2c  ``CH_FREQ``          RW      0             [23:0] NCO frequency of channel ``c``, 2^24 is the sample rate
+0x21+2c  ``CH_DECIM``         RW      3             [2:0] ``D``, decimation ``2^D``, below 3 acts as 3, above 6 as 6
+=======  ===================  ======  ============  =======================================================
 
 Channel registers exist for ``c`` below ``CHANNELS`` and read 0 otherwise.
 The working registers of a dwell are copied at its start step, so a write
@@ -183,6 +191,19 @@ Where requests meet
 Case                                               Outcome
 =================================================  =========================================================
 Register write during a dwell                      takes effect at the next start step
+Register write loaded next to a start step         the start step in cycle ``d`` copies the registers as they
+                                                   are in cycle ``d``. A write loaded at the edge that begins
+                                                   cycle ``d`` or earlier takes effect at that step, one
+                                                   loaded at the edge that ends cycle ``d`` or later at the
+                                                   next. Seen from the ports either can happen, because the
+                                                   synchronizer can move the load by one edge (see
+                                                   `Register port`_)
+``RUN`` cleared next to a start step               ``RUN`` is read in cycle ``e + 639``, the cycle before the
+                                                   step. A clear loaded at the edge that begins that cycle
+                                                   or earlier stops the sequencer in cycle ``e + 640``. One
+                                                   loaded later lets the step of ``e + 640`` happen, and
+                                                   the sequencer stops at the end of that dwell. Seen from
+                                                   the ports either can happen, as above
 ``RUN`` cleared during a dwell                     the dwell ends normally, its report is queued, then the
                                                    sequencer stops with gain and notches unchanged
 ``RUN`` set while a BIST or sweep runs             the first dwell starts when both are done

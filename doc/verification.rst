@@ -26,9 +26,11 @@ lines of the workload. The log of each run is kept in
 
 The bench takes two plusargs. ``+test=NAME`` selects the run and its case
 folder ``tests/cases/NAME/``, and ``+period_ns`` sets the ``clk_smp`` period
-(8.138 ns by default). ``clk_cfg`` always runs at 25 ns with a phase that
-drifts against ``clk_smp``. The case files are committed. When the model
-changes you regenerate them with::
+(8.138 ns by default). ``+test=NAME+NAME`` plays several cases in one run, one
+after the other, with the reset between them that separates segments.
+``clk_cfg`` runs at 25 ns with a phase that drifts against ``clk_smp``, except
+for the low phases that the ``write_at_start`` case stretches. The case files
+are committed. When the model changes you regenerate them with::
 
     python3 model/gen_cases.py
 
@@ -107,7 +109,10 @@ generator keeps every register write at least 300 cycles from a start step,
 and every edge of a ``rpt_ready`` interval at least 40 cycles from a report
 queuing cycle, so the exact landing cycle of a write and the arrival cycle of a
 report word do not matter. Report words are compared in order and content,
-not by cycle.
+not by cycle. The ``write_at_start`` case is the exception for writes. Its
+``writes.hex`` gives the cycle from which the register holds the new value,
+and the bench lands each write in exactly that cycle (see `Writes at a start
+step`_).
 
 Checks in every run
 -------------------
@@ -157,33 +162,39 @@ Runs
 ----
 
 Every run is matched to the model for gain strobes and reports. The table gives
-what each run's case contains and what the bench adds to it.
+what each case contains and what the bench adds to it. Each case has a run of
+its own, except ``write_at_start``, which follows ``gain_steps`` in the run
+``+test=gain_steps+write_at_start`` because sign-off takes at most twelve runs.
 
-================  ==============================================================  ==============  ==============
-Run               Stimulus and extra checks                                       Finding         Figures
-================  ==============================================================  ==============  ==============
-``workload``      sustained full-rate traffic, four frames a dwell, clip bursts   DR2             ``fft_frame_``
-                  that fire fast attack. ``FFT_CYCLES`` is read at the end and                    ``cycles``,
-                  must lie in 1 to 2,900. The run fails if it has no                              ``fast_attack_``
-                  fast-attack step to measure. It gives the activity for power.                   ``cycles``
-``gain_steps``    fast-attack steps inside dwells, some during frame capture,     exit criterion
-                  and register writes between start steps
-``dwell_n1``      one frame a dwell, lengths just below and above the minimum     DR1
-``dwell_n16``     sixteen frames a dwell, lengths just below and above the        DR1
-                  minimum
-``burst``         a clip burst longer than the window walks the gain down to      DR2
-                  ``GAIN_MIN``
-``end_clip``      clipping during end processing and across a start step          DR12
-``split_frame``   a fast-attack step in the middle of a frame capture             DR10
-``gaps``          gaps in ``smp_valid`` and a long freeze during a transform      DR11
-``backpressure``  ``rpt_ready`` low across four dwell ends, two reports           DR9
-                  dropped, then ``RUN`` cleared
-``smp_reset``     ``rst_smp_n`` in the middle of a dwell, then a fresh run        DR5
-``handshake``     ``rst_cfg_n`` and ``rst_smp_n`` trials on open transfers        DR8, DR13
-``bist``          BIST from idle, ``RUN`` written during a BIST,                  DR7
-                  ``bist_start`` during the sweep and during dwells, six
-                  blockers ranked by power with one tie
-================  ==============================================================  ==============  ==============
+====================  ==============================================================  ==============  ==============
+Case                  Stimulus and extra checks                                       Finding         Figures
+====================  ==============================================================  ==============  ==============
+``workload``          sustained full-rate traffic, four frames a dwell, clip bursts   DR2             ``fft_frame_``
+                      that fire fast attack. ``FFT_CYCLES`` is read at the end and                    ``cycles``,
+                      must lie in 1 to 2,900. The run fails if it has no                              ``fast_attack_``
+                      fast-attack step to measure. It gives the activity for power.                   ``cycles``
+``gain_steps``        fast-attack steps inside dwells, some during frame capture,     exit criterion
+                      and register writes between start steps
+``write_at_start``    register writes loaded in the cycle before, the cycle of and
+                      the cycle after a start step, and ``RUN`` cleared in a start
+                      cycle and in the cycle before one. Played in the
+                      ``gain_steps`` run.
+``dwell_n1``          one frame a dwell, lengths just below and above the minimum     DR1
+``dwell_n16``         sixteen frames a dwell, lengths just below and above the        DR1
+                      minimum
+``burst``             a clip burst longer than the window walks the gain down to      DR2
+                      ``GAIN_MIN``
+``end_clip``          clipping during end processing and across a start step          DR12
+``split_frame``       a fast-attack step in the middle of a frame capture             DR10
+``gaps``              gaps in ``smp_valid`` and a long freeze during a transform      DR11
+``backpressure``      ``rpt_ready`` low across four dwell ends, two reports           DR9
+                      dropped, then ``RUN`` cleared
+``smp_reset``         ``rst_smp_n`` in the middle of a dwell, then a fresh run        DR5
+``handshake``         ``rst_cfg_n`` and ``rst_smp_n`` trials on open transfers        DR8, DR13
+``bist``              BIST from idle, ``RUN`` written during a BIST,                  DR7
+                      ``bist_start`` during the sweep and during dwells, six
+                      blockers ranked by power with one tie
+====================  ==============================================================  ==============  ==============
 
 ``FIGURE fft_frame_cycles`` is the ``FFT_CYCLES`` register, the longest frame
 transform since reset. ``FIGURE fast_attack_cycles`` is the worst fast-attack
@@ -266,6 +277,117 @@ later start steps. The BIST outputs must not change, and every strobe and
 report must still match the model. After the last segment a ``clk_smp`` reset
 must clear ``bist_done``.
 
+Writes at a start step
+----------------------
+
+The ``write_at_start`` case checks the rule of the interface description for a
+register write loaded next to a start step. For each write the bench stretches
+one low phase of ``clk_cfg`` so that the edge that takes the request falls a
+set fraction into the cycle five cycles before the one in ``writes.hex``. The
+fifth ``clk_smp`` edge after it then begins that cycle. The fraction rotates
+through 0.1, 0.5 and 0.9 of a cycle, and the run fails when the edge does not
+come where it was placed. The bench waits three ``clk_cfg`` cycles with
+``reg_ack`` low before each of these writes. The model loads each write in its
+cycle, so every strobe and report after it shows which step took the write.
+
+==========  ==========================  ==========  ======================================
+Step ``d``  Write                       Loaded in   Taken by
+==========  ==========================  ==========  ======================================
+4082        ``SETTLE`` = 160            ``d - 1``   this step
+8294        ``DWELL_LENGTH`` = 3700     ``d``       this step
+12794       ``SETTLE`` = 8              ``d + 1``   the next step
+17294       ``CH_FREQ`` of channel 0    ``d``       this step
+21642       ``DWELL_LENGTH`` = 3412     ``d + 1``   the next step
+25990       ``CONTROL`` = 0             ``d``       the next dwell end, because ``RUN`` is
+                                                    read in ``d - 1``
+30050       ``CONTROL`` = 0             ``d - 1``   this dwell end, so no step is made
+==========  ==========================  ==========  ======================================
+
+``RUN`` is written to 1 again in cycle 27490, between the two clears. The
+generator refuses the case unless each of these writes changes a strobe or a
+report when it is loaded one cycle on the other side of its boundary, so a
+design that copies the registers one cycle early or late fails the run.
+
+These runs show that the check acts. The first is the case alone, as
+``make bench-one TEST=write_at_start`` runs it. The others were made once, on
+copies of the bench or of the case files, and are not kept.
+
+=============================================  ======  =======  ======================================
+Run                                            Result  Seconds  First failure
+=============================================  ======  =======  ======================================
+``write_at_start`` on the RTL                  pass    0.36
+expected files with the ``DWELL_LENGTH``       fail    0.29     missing gain strobe in cycle 12508
+write of cycle 8294 taken by the next step
+bench that counts the load at the fourth edge  fail    0.29     unexpected gain strobe in cycle 12508
+bench that counts the load at the sixth edge   fail    0.26     unexpected gain strobe in cycle 17144
+=============================================  ======  =======  ======================================
+
+Mutants
+-------
+
+The mutant check of sign-off run ``clean_signoff_3`` drew 30 mutants over all
+modules and 20 in control logic, and three of them survived. No test catches
+them. Two change no port, and the third changes one ``STATUS`` bit in a single
+cycle that the interface description leaves open. Each was applied to a copy
+of the RTL outside the repository, and all twelve runs of the bench, with
+``write_at_start``, pass on each of them.
+
+========  ====================================  =================================  ===========================
+Survivor  Place                                 Mutation                           Verdict
+========  ====================================  =================================  ===========================
+28        ``rtl/agc_sync.sv`` line 15,          reset of ``sync_stage2`` lost      changes no port (proved)
+          ``u_reg_port.u_request_sync``
+94        ``rtl/agc_bist.sv`` line 203,         ``phase == HANDOFF`` stuck at 0    ``STATUS`` bit 2 falls one
+          ``u_bist.busy``                                                          cycle late, not specified
+100       ``rtl/agc_blocker_search.sv`` line    ``start`` stuck at 1 in            changes no port (proved)
+          39, ``u_decision.u_search``           ``start | searching``
+          ``.u_search_gate.enable``
+========  ====================================  =================================  ===========================
+
+Survivor 28
+   A ``clk_smp`` reset holds ``access_strobe`` and ``ack_level`` at 0, and the
+   reset synchronizer keeps the reset for at least two ``clk_smp`` edges. At
+   the first of them the unreset second stage takes the cleared first stage.
+   Before that it can only reload the access fields, and every transfer loads
+   them again before its strobe. A proof with SymbiYosys (``abc pdr``, 50 s) on
+   a miter of the two reset synchronizers, the register port and the register
+   file, original against mutant, with free clocks, resets, requests and
+   status inputs from a start of zeros, shows ``reg_ack``, ``reg_rdata`` and
+   every configuration output equal in every step. The same miter fails in 23
+   steps when the mutant also loses the hold term of ``ack_level``, and a cover
+   shows the two ``request_seen`` flops apart.
+
+Survivor 100
+   With the gate held open, the search registers also clock outside a search.
+   No search read is then issued or in flight, so ``check_valid`` stays 0, no
+   blocker is ranked, and the notch list, ``search_read`` and the counters
+   hold. Only the power window and ``search_addr`` move, and ``search_addr``
+   reaches the bin-power memory only as its port B address while port B does
+   not read. A k-induction proof with SymbiYosys (yices, depth 6, 6 s, with
+   invariants on the read count) on a miter of the blocker search and the
+   averager, original against mutant, shows the memory's enables, its address
+   and data while enabled, and the notch list equal in every step. It assumes
+   two things that the top guarantees. A search starts only when none runs, and
+   searches keep clear of bin-power updates, which the averager asserts. The
+   memory's read data is one input shared by both sides, which is sound because
+   both give the memory the same reads and writes. With ``>=`` for ``>`` at the
+   threshold, the same miter fails in 19 steps.
+
+Survivor 94
+   The mutant keeps ``busy`` high one cycle longer when the BIST hands over to
+   the histogram sweep. A proof with SymbiYosys (``abc pdr``, 1 s) on the BIST
+   alone, original against mutant, shows every other output and the phase
+   equal, and ``busy`` different only in the cycle after the hand-off ends.
+   ``busy`` drives only ``STATUS`` bit 2 and the sequencer's start condition,
+   and the sweep holds off the start for 256 cycles anyway. Bit 2 therefore
+   falls one cycle later, while bit 1 already shows the sweep. The interface description does not say in which cycle bit 2
+   falls, and no rule says which ``clk_smp`` cycle a read samples, so no test is
+   written. A test needs both, for instance bit 2 falling in the cycle after bit
+   1 rises, and a read rule like the one for writes.
+
+The miters and their runs are kept outside the repository, and ``make`` does
+not repeat them.
+
 Limits of the bench
 -------------------
 
@@ -283,6 +405,5 @@ Limits of the bench
 * The cycle in which ``STATUS`` bit 2 falls, once the sweep after a BIST has
   begun, is not checked. The specification does not fix it, and a read
   samples ``STATUS`` in a cycle that the bench does not choose.
-* A clock gate that is held open while none of the registers behind it
-  change, such as the blocker search's gate outside a search, changes no
-  port and is not tested.
+* A clock gate that is held open outside its unit's work, such as the
+  blocker search's gate, changes no port and is not tested (see `Mutants`_).

@@ -5,7 +5,7 @@ BENCH_OBJ := $(BENCH_DIR)/obj
 BENCH_BIN := $(BENCH_OBJ)/Vpointer_agc_tb
 BENCH_JOBS ?= 4
 BENCH_PERIOD_NS ?= 8.138
-BENCH_TESTS := workload gain_steps dwell_n1 dwell_n16 burst end_clip split_frame gaps backpressure smp_reset handshake bist
+BENCH_TESTS := workload gain_steps+write_at_start dwell_n1 dwell_n16 burst end_clip split_frame gaps backpressure smp_reset handshake bist
 
 SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_MODELS := tests/models/sg13g2_slgcp_1.v \
@@ -38,7 +38,7 @@ bench: $(BENCH_BIN)
 		else \
 			verdict=FAIL; failed=$$((failed + 1)); \
 		fi; \
-		printf "bench: %-12s %s %6.2f s\n" $$test $$verdict $$seconds; \
+		printf "bench: %-26s %s %6.2f s\n" $$test $$verdict $$seconds; \
 		if [ $$verdict = FAIL ]; then grep -m 3 "BENCH FAIL\|MISMATCH" $(BENCH_DIR)/$$test.log | sed 's/^/    /'; fi; \
 		grep "^FIGURE" $(BENCH_DIR)/$$test.log | sed 's/^/    /'; \
 	done; \

@@ -470,6 +470,7 @@ class Model:
         state = "stopped"
         dwell = None
         next_start = FIRST_START
+        run_read = 1
         freeze_until = None
         window = deque()
 
@@ -483,6 +484,10 @@ class Model:
             while pending_writes and pending_writes[0][0] <= cycle:
                 _, address, data = pending_writes.popleft()
                 registers.write(address, data)
+
+            # The sequencer reads RUN in the cycle before a start step
+            if cycle == next_start - 1:
+                run_read = registers[CONTROL] & 1
 
             # Bus sample of this cycle
             entry = cycle - FIRST_BUS_CYCLE
@@ -518,7 +523,7 @@ class Model:
                         result.dropped.append((cycle, dwell.index))
                         drops += 1
                     result.dwells.append(dwell)
-                if dwell is None or registers[CONTROL] & 1:
+                if dwell is None or run_read:
                     start_step = True
                 else:
                     stop = True

@@ -46,6 +46,7 @@ class Segment:
         self.ready = []
         self.end = None
         self.reset_cfg = 0
+        self.writes_near_steps = False
         self.result = None
 
     def simulate(self, end=None):
@@ -145,7 +146,8 @@ def end_mid_dwell(segment, dwell, offset):
 def check_margins(segment):
     result = segment.result
     steps = segment.step_cycles()
-    for cycle, address, _ in segment.writes:
+    writes = [] if segment.writes_near_steps else segment.writes
+    for cycle, address, _ in writes:
         for step in steps:
             if abs(cycle - step) < WRITE_MARGIN:
                 raise RuntimeError("write to 0x%02x at %d is %d cycles from the step at %d"
@@ -498,6 +500,78 @@ def case_handshake(channels, progress):
     return [segment]
 
 
+def results_differ(segment, index, cycle):
+    """Tell whether landing write index in another cycle changes a strobe or a report."""
+    other = Segment(segment.channels)
+    other.config = segment.config
+    other.stim = segment.stim
+    other.ready = segment.ready
+    other.writes = list(segment.writes)
+    _, address, data = other.writes[index]
+    other.writes[index] = (cycle, address, data)
+    other.writes.sort()
+    other.simulate(segment.end)
+    return (other.result.gains != segment.result.gains
+            or other.result.reports != segment.result.reports)
+
+
+def case_write_at_start(channels, progress):
+    rng = random.Random(1313)
+    segment = Segment(channels)
+    segment.writes_near_steps = True
+    segment.config = base_config(FRAMES=0, DWELL_LENGTH=3412, SETTLE=32) \
+        + channel_config(channels, [(0.11, 3), (-0.27, 4), (0.31, 5)])
+    tones = [tone(500, 0.11), tone(250, -0.27, 0.4), tone(150, 0.31, 1.1)]
+    segment.stim = synthesize(36000, tones, 20.0, rng)
+
+    # One write a start step, landing in the cycle before, the cycle of, or the cycle after it
+    plan = [
+        (1, -1, SETTLE, 160),
+        (2, 0, DWELL_LENGTH, 3700),
+        (3, 1, SETTLE, 8),
+        (4, 0, channel_freq(0), freq_word(-0.27)),
+        (5, 1, DWELL_LENGTH, 3412),
+        (6, 0, CONTROL, 0),
+    ]
+    for dwell, offset, address, data in plan:
+        result = segment.simulate()
+        segment.write(result.dwells[dwell].start + offset, address, data)
+
+    # RUN again in mid-dwell, then cleared so that it lands in cycle e + 639
+    result = segment.simulate()
+    segment.write(result.dwells[6].start + 1500, CONTROL, 1)
+    result = segment.simulate()
+    segment.write(result.dwells[6].end + END_CYCLES - 1, CONTROL, 0)
+
+    result = close_segment(segment, 7)
+    dwells = result.dwells
+    require([d.config.settle for d in dwells[:7]] == [32, 160, 160, 160, 8, 8, 8],
+            "SETTLE from the step that the write lands at")
+    require([d.config.dwell_length for d in dwells[:7]]
+            == [3412, 3412, 3700, 3700, 3700, 3700, 3412],
+            "DWELL_LENGTH from the step that the write lands at")
+    require([d.config.channel_freq[0] for d in dwells[3:5]] == [freq_word(0.11), freq_word(-0.27)],
+            "CH_FREQ from the step that the write lands at")
+    require(len(dwells) == 7 and result.stop_cycle == dwells[6].end + END_CYCLES,
+            "RUN cleared in the start cycle stops the sequencer one dwell later")
+
+    # Every write must change the result when it lands on the other side of its step's
+    # last cycle: the start cycle for the working copies, the cycle before it for RUN
+    steps = [d.start for d in dwells] + [result.stop_cycle]
+    for index, (cycle, address, _) in enumerate(segment.writes):
+        near = [s for s in steps if abs(cycle - s) <= 1]
+        if not near:
+            continue
+        last = near[0] - 1 if address == CONTROL else near[0]
+        moved = last + 1 if cycle <= last else last
+        require(results_differ(segment, index, moved),
+                "write to 0x%02x at %d gives another result at %d" % (address, cycle, moved))
+        progress("    write to 0x%02x lands at %+d from the step at %d, %s"
+                 % (address, cycle - near[0], near[0],
+                    "taken by it" if cycle <= last else "taken by the next"))
+    return [segment]
+
+
 def add_tone(stim, amplitude, freq, phase, first_entry=0, last_entry=None):
     """Add one rounded tone to existing entries, advancing on every entry."""
     last_entry = len(stim) if last_entry is None else last_entry
@@ -594,6 +668,9 @@ CASES = [
      "A rst_smp_n pulse in the middle of a dwell, then a fresh run."),
     ("handshake", case_handshake,
      "A short run with two register writes, for the register-port reset checks."),
+    ("write_at_start", case_write_at_start,
+     "Register writes that land in the cycle before, the cycle of, or the cycle after a start "
+     "step, and RUN cleared in the start cycle and in the cycle before it."),
     ("bist", case_bist,
      "Two dwells after a BIST with RUN written during the test, and six blockers "
      "whose order by power differs from their order by bin, two of them of equal power."),

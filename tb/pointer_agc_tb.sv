@@ -17,6 +17,9 @@ module pointer_agc_tb;
   localparam int FAST_ATTACK_LIMIT = 6;
   localparam int FFT_CYCLE_LIMIT = 2900;
 
+  // A write is loaded at this clk_smp edge after the clk_cfg edge that takes its request
+  localparam int WRITE_LOAD_EDGES = 5;
+
   // Time-outs, in cycles of the named clock
   localparam int REG_TIMEOUT_CFG = 400;
   localparam int START_TIMEOUT_SMP = 20000;
@@ -113,16 +116,31 @@ module pointer_agc_tb;
   end
 
   // The configuration clock starts at an odd offset so that its edges drift against clk_smp.
+  // A write that must land in a given cycle stretches one low phase by cfg_stretch_ns.
+  realtime cfg_stretch_ns = 0.0;
+
   initial begin
     #3.71;
-    forever #12.5 clk_cfg = ~clk_cfg;
+    forever begin
+      #12.5 clk_cfg = 1'b1;
+      #12.5 clk_cfg = 1'b0;
+      if (cfg_stretch_ns > 0.0) begin
+        #(cfg_stretch_ns);
+        cfg_stretch_ns = 0.0;
+      end
+    end
   end
 
   // Run state
   typedef enum int {S_POWER, S_RESET, S_IDLE, S_BIST, S_ARMED, S_RUN, S_FREE} phase_t;
 
+  string run_name;
   string test_name;
   string case_dir;
+  string seg_case [MAX_SEGMENTS];
+  int seg_number [MAX_SEGMENTS];
+  realtime cycle0_rise = 0.0;
+  bit landing_writes = 1'b0;
   phase_t phase = S_POWER;
   bit checks_on = 1'b0;
   bit seg_done = 1'b0;
@@ -479,6 +497,7 @@ module pointer_agc_tb;
     if (phase == S_ARMED && gain_strobe === 1'b1) begin
       phase = S_RUN;
       cyc = 0;
+      cycle0_rise = $realtime - half_period_ns;
       seg_bist_outputs = {bist_done, bist_fail};
     end else if (phase == S_RUN) begin
       cyc++;
@@ -626,6 +645,49 @@ module pointer_agc_tb;
   task automatic reg_write_word(input logic [7:0] addr, input logic [31:0] data);
     logic [31:0] unused;
     reg_open(1'b1, addr, data);
+    reg_wait_ack(addr, unused);
+    shadow_write(addr, data);
+    reg_close();
+  endtask
+
+  // Raise a write so that its register holds the new value from cycle land on. One clk_cfg low
+  // phase is stretched to put the request edge a fraction into the cycle WRITE_LOAD_EDGES
+  // before land, so that the load edge is the one that begins land.
+  task automatic reg_write_landing(input logic [7:0] addr, input logic [31:0] data, input int land,
+                                   input real fraction);
+    realtime target;
+    realtime fall;
+    logic [31:0] unused;
+
+    target = cycle0_rise + (real'(land - WRITE_LOAD_EDGES) + fraction) * period_ns;
+
+    // Leave reg_ack low for three clk_cfg cycles, so that the first edge takes the request
+    repeat (3) @(posedge clk_cfg);
+    forever begin
+      @(posedge clk_cfg);
+      fall = $realtime + 12.5;
+      if (target < fall + 12.5) begin
+        fail($sformatf("write to %02h for cycle %0d raised too late", addr, land));
+        return;
+      end
+      if (target < fall + 37.5)
+        break;
+    end
+    cfg_stretch_ns = target - fall - 12.5;
+    @(negedge clk_cfg);
+    if (reg_ack !== 1'b0) begin
+      fail($sformatf("reg_ack high before the write to %02h for cycle %0d", addr, land));
+      return;
+    end
+    reg_write = 1'b1;
+    reg_addr = addr;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    @(posedge clk_cfg);
+    if ($realtime - target > 0.002 || target - $realtime > 0.002)
+      fail($sformatf("clk_cfg edge at %0t, wanted at %0t", $realtime, target));
+    $display("[bench] write to %02h raised for cycle %0d, clk_cfg edge %.2f of a cycle into cycle %0d", addr,
+             land, fraction, land - WRITE_LOAD_EDGES);
     reg_wait_ack(addr, unused);
     shadow_write(addr, data);
     reg_close();
@@ -1078,6 +1140,13 @@ module pointer_agc_tb;
       entry = write_mem[k];
       if (next_cycle >= seg_end)
         fail($sformatf("writes.hex entry %0d at cycle %0d lies after the segment end", k - 1, next_cycle));
+      if (landing_writes) begin
+        wait (cyc >= next_cycle - 24 || seg_done);
+        if (seg_done)
+          break;
+        reg_write_landing(entry[39:32], entry[31:0], next_cycle, 0.1 + 0.4 * ((k - 1) % 3));
+        continue;
+      end
       wait (cyc >= next_cycle || seg_done);
       if (seg_done)
         break;
@@ -1095,12 +1164,17 @@ module pointer_agc_tb;
     end
   endtask
 
-  task automatic run_segment(input int index);
+  task automatic run_segment(input int position);
     logic [31:0] data;
     longint start;
+    int index;
 
+    index = seg_number[position];
+    test_name = seg_case[position];
+    case_dir = {"tests/cases/", test_name};
+    landing_writes = test_name == "write_at_start";
     segment = index;
-    last_segment = index == segment_count - 1;
+    last_segment = position == segment_count - 1;
     seg_done = 1'b0;
     load_segment(index);
     wait_status_clear(32'h2, "the histogram sweep");
@@ -1395,41 +1469,56 @@ module pointer_agc_tb;
       $display("BENCH FAIL: %0d errors", error_count);
       $finish;
     end
-    $display("[bench] test %s passed in %0d clk_smp cycles", test_name, abs_cycle);
+    $display("[bench] test %s passed in %0d clk_smp cycles", run_name, abs_cycle);
     $display("BENCH PASS");
     $finish;
   endtask
 
   initial begin : control
     longint total;
+    int first;
+    int count;
 
-    if (!$value$plusargs("test=%s", test_name)) begin
+    if (!$value$plusargs("test=%s", run_name)) begin
       $display("BENCH FAIL: no +test=NAME given");
       $error("no test");
       $finish;
     end
-    case_dir = {"tests/cases/", test_name};
     $timeformat(-9, 3, " ns", 0);
-    $display("[bench] test %s, clk_smp period %.3f ns, cases from %s", test_name, period_ns, case_dir);
+    $display("[bench] test %s, clk_smp period %.3f ns", run_name, period_ns);
 
-    // Count segments and size the watchdog
+    // Split NAME+NAME into cases, played one after the other as one list of segments
     total = 0;
-    while (segment_count < MAX_SEGMENTS && file_exists($sformatf("%s/seg%0d/run.hex", case_dir, segment_count))) begin
-      $readmemh($sformatf("%s/seg%0d/run.hex", case_dir, segment_count), run_mem);
-      total += longint'(run_mem[1]) + longint'(SEGMENT_MARGIN_SMP);
-      segment_count++;
+    first = 0;
+    for (int k = 0; k <= run_name.len(); k++) begin
+      if (k < run_name.len() && run_name[k] != "+")
+        continue;
+      test_name = run_name.substr(first, k - 1);
+      case_dir = {"tests/cases/", test_name};
+      first = k + 1;
+      count = 0;
+      while (segment_count < MAX_SEGMENTS && file_exists($sformatf("%s/seg%0d/run.hex", case_dir, count))) begin
+        $readmemh($sformatf("%s/seg%0d/run.hex", case_dir, count), run_mem);
+        total += longint'(run_mem[1]) + longint'(SEGMENT_MARGIN_SMP);
+        seg_case[segment_count] = test_name;
+        seg_number[segment_count] = count;
+        segment_count++;
+        count++;
+      end
+      if (count == 0) begin
+        $display("BENCH FAIL: no segment in %s", case_dir);
+        $error("no case files");
+        $finish;
+      end
+      $display("[bench] case %s: %0d segments from %s", test_name, count, case_dir);
     end
-    if (segment_count == 0) begin
-      $display("BENCH FAIL: no segment in %s", case_dir);
-      $error("no case files");
-      $finish;
-    end
+    test_name = seg_case[0];
     watchdog_limit = total + longint'(2 * SEGMENT_MARGIN_SMP);
     $display("[bench] %0d segments, watchdog at %0d clk_smp cycles", segment_count, watchdog_limit);
 
     power_on();
-    for (int index = 0; index < segment_count; index++)
-      run_segment(index);
+    for (int position = 0; position < segment_count; position++)
+      run_segment(position);
     finish_run();
   end
 

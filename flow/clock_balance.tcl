@@ -1,6 +1,7 @@
 # Latency balancing of the clk_smp taps and gates
 
-set bins_offset 0.3
+set bins_offset 0.25
+set macro_offset 0.25
 set pad_master sg13g2_buf_4
 set pad_step 0.13
 set pad_rounds 4
@@ -24,6 +25,28 @@ proc upper_element {iterm} {
         set net [$input getNet]
     }
     return ""
+}
+
+# Clock pins of the registers that capture a macro's read data
+proc capture_clock_pins {macro} {
+    set clock_pins [dict create]
+    foreach pin [all_registers -clock clk_smp -clock_pins] {
+        dict set clock_pins [sta::sta_to_db_pin $pin] $pin
+    }
+    set pins {}
+    foreach iterm [$macro getITerms] {
+        if {![string match *DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            set clock [[$load getInst] findITerm CLK]
+            if {$load ne $iterm && $clock ne "NULL" && [dict exists $clock_pins $clock]} {
+                lappend pins [dict get $clock_pins $clock]
+            }
+        }
+    }
+    if {[llength $pins] < 32} {
+        error "clock_balance: [$macro getName] has [llength $pins] capture registers, expected 32 or more"
+    }
+    return $pins
 }
 
 # Earliest and latest arrival of the sinks below each tap and gate
@@ -86,6 +109,8 @@ proc remove_pad {element} {
 }
 
 proc balance_clock_tree {} {
+    set bins [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist" *]
+    set capture_pins [capture_clock_pins [sta::sta_to_db_inst $bins]]
     for {set round 1} {$round <= $::pad_rounds} {incr round} {
         estimate_parasitics -placement
         set arrivals [element_arrivals]
@@ -103,15 +128,25 @@ proc balance_clock_tree {} {
         if {$round == 1} {
             set target $latest
         }
-        puts [format "clock_balance: round %d, %d taps and gates, arrivals %.3f to %.3f ns, target %.3f ns" \
-            $round [dict size $arrivals] $earliest $latest $target]
+        set capture_latest 0.0
+        foreach pin $capture_pins {
+            set capture_latest [expr {max($capture_latest, [get_property $pin arrival_max_rise])}]
+        }
+        puts [format "clock_balance: round %d, %d taps and gates, arrivals %.3f to %.3f ns, target %.3f ns, bin-power capture %.3f ns" \
+            $round [dict size $arrivals] $earliest $latest $target $capture_latest]
 
         # Pad each element to the nearest step of its target, or take pads out where it is late
         set added 0
         set removed 0
         dict for {name range} $arrivals {
             set element [[ord::get_db_block] findInst $name]
-            set goal [expr {$name eq "clk_smp_tap_bins" ? $target - $::bins_offset : $target}]
+            if {$name eq "clk_smp_tap_bins"} {
+                set goal [expr {$capture_latest - $::bins_offset}]
+            } elseif {[string match clk_smp_tap_u_mem_* $name]} {
+                set goal [expr {$target - $::macro_offset}]
+            } else {
+                set goal $target
+            }
             set steps [expr {int(round(($goal - [lindex $range 1]) / $::pad_step))}]
             for {set pad 0} {$pad < $steps} {incr pad} {
                 add_pad $element

@@ -4,6 +4,9 @@
 set gate_cluster_gap 150
 # Larger clusters are split so that no gated subtree outgrows a tap's
 set gate_cluster_size 200
+# Smaller clusters join the nearest other cluster of their gate, so that no clone serves a
+# handful of registers behind its own delay buffers
+set gate_cluster_minimum 8
 
 # Group items {x y payload} whose chain of neighbours lies within the gap
 proc single_link_clusters {items gap} {
@@ -35,6 +38,40 @@ proc single_link_clusters {items gap} {
         lset groups $id [concat [lindex $groups $id] [list [lindex $items $index]]]
     }
     return $groups
+}
+
+# Merge each cluster of fewer than minimum items into the nearest other cluster, by centroid
+proc merge_small_clusters {clusters minimum} {
+    while {[llength $clusters] > 1} {
+        set sizes [lmap cluster $clusters {llength $cluster}]
+        set smallest [lsearch -exact $sizes [tcl::mathfunc::min {*}$sizes]]
+        if {[lindex $sizes $smallest] >= $minimum} break
+        lassign [cluster_centroid [lindex $clusters $smallest]] x y
+        set nearest -1
+        set best 1e18
+        for {set index 0} {$index < [llength $clusters]} {incr index} {
+            if {$index == $smallest} continue
+            lassign [cluster_centroid [lindex $clusters $index]] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $index
+            }
+        }
+        lset clusters $nearest [concat [lindex $clusters $nearest] [lindex $clusters $smallest]]
+        set clusters [lreplace $clusters $smallest $smallest]
+    }
+    return $clusters
+}
+
+proc cluster_centroid {items} {
+    set sum_x 0
+    set sum_y 0
+    foreach item $items {
+        incr sum_x [lindex $item 0]
+        incr sum_y [lindex $item 1]
+    }
+    return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
 }
 
 # Split items {x y payload} at the median of their longer extent until each part has
@@ -76,21 +113,15 @@ foreach inst [$block getInsts] {
         lappend registers [concat [inst_center [$iterm getInst]] [list $iterm]]
     }
     set clusters {}
-    foreach cluster [single_link_clusters $registers [expr {$gate_cluster_gap * $dbu}]] {
+    set linked [single_link_clusters $registers [expr {$gate_cluster_gap * $dbu}]]
+    foreach cluster [merge_small_clusters $linked $gate_cluster_minimum] {
         set clusters [concat $clusters [bisect_items $cluster $gate_cluster_size]]
     }
 
     # The first cluster keeps the gate, each other one gets a clone on the same inputs
     set index 0
     foreach cluster $clusters {
-        set sum_x 0
-        set sum_y 0
-        foreach item $cluster {
-            incr sum_x [lindex $item 0]
-            incr sum_y [lindex $item 1]
-        }
-        set x [expr {$sum_x / [llength $cluster]}]
-        set y [expr {$sum_y / [llength $cluster]}]
+        lassign [cluster_centroid $cluster] x y
         if {$index == 0} {
             set gate $inst
         } else {

@@ -191,8 +191,7 @@ set_propagated_clock [all_clocks]
 
 # Split the loads of a clock buffer over the fanout limit among copies of it. Where a gated
 # subtree spans less than the buffer distance, the tree builder hangs every branch on its
-# first buffer. Copies on the same input keep the depth of the subtree, and copies of
-# sg13g2_buf_8 keep the load on the clock gate near that of the one sg13g2_buf_16.
+# first buffer. Copies on the same input keep the depth of the subtree.
 set copies 0
 foreach net [sta::find_all_clk_nets] {
     set driver [$net getFirstOutput]
@@ -244,6 +243,28 @@ foreach net [sta::find_all_clk_nets] {
 puts "cts: $copies buffer copies for the fanout limit"
 detailed_placement
 
+# Drive the loads of each clock gate through one sg13g2_buf_16 beside it. The gate
+# (sg13g2_slgcp_1) is a weak driver: four copies of sg13g2_buf_8 on one gate gave
+# estimated clock-pin slews up to 0.30 ns at the typical corner (run clock_taps).
+set gate_buffers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [list 0 0 $iterm]
+        }
+    }
+    if {[llength $loads] < 2} continue
+    lassign [$inst getLocation] x y
+    set buffer [drive_items "[$inst getName]_driver" $tree_master $loads $x $y]
+    [$buffer findITerm A] connect $gated_net
+    incr gate_buffers
+}
+puts "cts: $gate_buffers clock gates drive their loads through a buffer"
+detailed_placement
+
 # Every clock net within the fanout limit
 set over {}
 foreach net [sta::find_all_clk_nets] {
@@ -282,5 +303,6 @@ source $::env(FLOW_SRC)/clock_balance.tcl
 balance_clock_tree
 
 global_connect
-report_clock_latency -clocks clk_smp
+source $::env(FLOW_SRC)/clock_spread.tcl
+report_clock_spread cts_clock
 write_db $::env(FLOW_DIR)/4_1_cts.odb

@@ -36,6 +36,8 @@ global_connect
 
 estimate_parasitics -placement
 slack_table cts_repair
+source $::env(FLOW_SRC)/clock_spread.tcl
+report_clock_spread cts_repair_clock
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 write_db $::env(FLOW_DIR)/4_2_cts_repair.odb

@@ -79,6 +79,8 @@ global_connect
 # Report timing with wire parasitics from the routes
 estimate_parasitics -global_routing
 slack_table global_route
+source $::env(FLOW_SRC)/clock_spread.tcl
+report_clock_spread global_route_clock
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 write_db $::env(FLOW_DIR)/5_1_grt.odb

@@ -2,7 +2,7 @@
 
 KLAYOUT ?= klayout
 REPORT_SCRIPTS := clock_report freeze_report sram_path_report
-REPORT_SOURCES := $(FLOW_SRC)/spef_corners.tcl $(FLOW_SRC)/report_setup.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/load.tcl \
+REPORT_SOURCES := $(FLOW_SRC)/clock_spread.tcl $(FLOW_SRC)/spef_corners.tcl $(FLOW_SRC)/report_setup.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/load.tcl \
     $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(SDC_FUNC)
 
 .PHONY: scan-stitch cts route route-repair route-eco gds reports-cts reports-final scan-sim
@@ -16,11 +16,11 @@ gds: $(F)/6_final.gds
 
 $(eval $(call stage,3_4_scan_stitch,$(F)/3_3_place.odb $(FLOW_SRC)/scan_stitch.py $(FLOW_SRC)/load.tcl $(FLOW_SRC)/timing.tcl $(SDC_FUNC),,\
     $(OPENROAD) -python $(FLOW_SRC)/scan_stitch.py))
-$(eval $(call stage,4_1_cts,$(F)/3_4_scan_stitch.odb $(FLOW_SRC)/cts.tcl $(FLOW_SRC)/clock_gates.tcl $(FLOW_SRC)/clock_balance.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(SDC_FUNC),,\
+$(eval $(call stage,4_1_cts,$(F)/3_4_scan_stitch.odb $(FLOW_SRC)/cts.tcl $(FLOW_SRC)/clock_gates.tcl $(FLOW_SRC)/clock_balance.tcl $(FLOW_SRC)/clock_spread.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(SDC_FUNC),,\
     $(OPENROAD) $(FLOW_SRC)/cts.tcl))
-$(eval $(call stage,4_2_cts_repair,$(F)/4_1_cts.odb $(FLOW_SRC)/cts_repair.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(FLOW_SRC)/slack_table.tcl $(FLOW_SRC)/rebuffer_strings.tcl $(SDC_FUNC),,\
+$(eval $(call stage,4_2_cts_repair,$(F)/4_1_cts.odb $(FLOW_SRC)/cts_repair.tcl $(FLOW_SRC)/clock_spread.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(FLOW_SRC)/slack_table.tcl $(FLOW_SRC)/rebuffer_strings.tcl $(SDC_FUNC),,\
     $(OPENROAD) $(FLOW_SRC)/cts_repair.tcl))
-$(eval $(call stage,5_1_grt,$(F)/4_2_cts_repair.odb $(FLOW_SRC)/global_route.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(FLOW_SRC)/slack_table.tcl $(SDC_FUNC),,\
+$(eval $(call stage,5_1_grt,$(F)/4_2_cts_repair.odb $(FLOW_SRC)/global_route.tcl $(FLOW_SRC)/clock_spread.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(FLOW_SRC)/slack_table.tcl $(SDC_FUNC),,\
     $(OPENROAD) $(FLOW_SRC)/global_route.tcl))
 $(eval $(call stage,5_2_route,$(F)/5_1_grt.odb $(FLOW_SRC)/detail_route.tcl $(FLOW_SRC)/load.tcl,,\
     $(OPENROAD) $(FLOW_SRC)/detail_route.tcl))

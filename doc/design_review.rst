@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work started, by
 reviewers who had no part in it. Each finding below was shown with a concrete
 failing case. The plan and the specification were then fixed, and each finding
 names the testbench run or flow report that covers it. Findings DR10 to DR13
-came from a second reading of the plan. Runs are described in
+came from a second reading of the plan, and DR14 to DR19 from a review of the
+clock structure of ``doc/spec.rst`` (Clock) against the databases of run
+``clock_taps``. Runs are described in
 ``doc/verification.rst``.
 
 .. list-table::
@@ -122,3 +124,52 @@ came from a second reading of the plan. Runs are described in
      - ``rst_smp_n`` reaches the ``clk_cfg`` handshake flops only through a
        two-flop synchronizer, as a synchronous clear.
      - run ``handshake``, and the crossings check of sign-off
+   * - DR14
+     - The 512x32 clock was balanced 0.3 ns ahead of the latest register of
+       the tree, but its 32 capture registers finish 0.06 to 0.09 ns before
+       that, so the offset against them was 0.18 to 0.21 ns.
+     - medium
+     - The offset is taken from the latest arrival of the macro's own
+       capture registers.
+     - ``clock_balance`` lines of the tree stage and the read-path report of
+       run ``clock_taps_3``
+   * - DR15
+     - Every macro tap was padded up to the latest register, so each 256x32
+       clock arrived after the registers that drive its inputs. 290 of the
+       300 fast hold misses before repair were at SRAM inputs (worst
+       -0.280 ns at ``u_mem_hist``), and repair added 431 hold buffers.
+     - medium
+     - The 256x32 taps are balanced 0.25 ns ahead of the latest register.
+       Their read paths keep over 2 ns of slack.
+     - slack tables of the repair after the tree in run ``clock_taps_3``
+   * - DR16
+     - Cloning gave three gates a single register each, each behind seven
+       delay buffers.
+     - low
+     - A cluster of fewer than 8 registers joins the nearest other cluster of
+       its gate.
+     - ``clock_gates`` lines of the tree stage in run ``clock_taps_3``
+   * - DR17
+     - The documented sink counts of the taps and gates did not match the
+       database, and the run that the figures came from had no record.
+     - low
+     - ``doc/floorplan.rst`` (Clock tree) takes its figures from run
+       ``clock_taps_3``, which ``runs/16_clock_structure.rst`` records.
+     - ``runs/16_clock_structure.rst``
+   * - DR18
+     - The specification said that clock nets route on Metal4 and Metal5, but
+       the leaf nets routed largely on Metal2 and Metal3 (37,000 of
+       49,000 um), so the placement estimate understated their delay.
+     - low
+     - Only the nets between clock buffers carry the Metal4 and Metal5 rule.
+       The specification says so, and the clock spread is reported after
+       global and detailed routing as well as after the tree.
+     - ``global_route_clock`` lines and the final clock report
+   * - DR19
+     - Four ``sg13g2_buf_8`` copies hung on one ``sg13g2_slgcp_1`` output
+       gave estimated clock-pin slews up to 0.297 ns at the typical corner,
+       against sign-off's 150 ps.
+     - medium
+     - Each clock gate drives its loads through one ``sg13g2_buf_16`` beside
+       it.
+     - clocks check of sign-off (clock-pin slew)

@@ -85,6 +85,54 @@ The east pins sit within the north band, next to the register file and the
 report FIFO, which keeps the report and register paths short.
 
 
+Clock tree
+----------
+
+``clk_smp`` enters on the west edge at its south end, 5 um above the core's
+lower left corner. The tree's centre is the centroid of the loads of its top
+level, (1,012, 710) um, so the trunk runs about 695 um north up the west band and
+about 1,000 um east along the north edge of the middle row, 1,689 um in all. The
+platform gives Metal5 0.684 ohm and 0.086 fF per um, and sign-off scales the
+capacitance by 1.12 at the slow corner, so a 500 um stage of ``sg13g2_buf_16``
+drives 342 ohm and 48 fF of wire into the next buffer's 16 fF. Its wire delay is
+about 14 ps (Elmore), against about 0.14 ns for the buffer itself, so the
+buffer pitch is set by the clock slew limit rather than by delay. A pitch of at
+most 500 um gives the root buffer and three trunk stages, 422 um apart.
+
+From the centre, two buffers at (564, 706) and (1,460, 703) um each drive 8 of
+the 16 first-level buffers, each of which drives 5 taps or gates. Every tap and
+gate is thus 7 buffers from the clock pin, not counting its delay buffers. The
+figures below are those of run ``clock_taps_3`` at the tree stage, with
+estimated wires, at the slow corner with the 5% late derate.
+
+==============================  =====================================
+Point of the upper tree         Estimated arrival at its output
+==============================  =====================================
+Root buffer at the pin          0.161 ns
+Trunk stages 1 to 3             0.314, 0.454, 0.586 ns
+Centre                          0.736 ns
+Second level (2 buffers)        0.971 to 0.988 ns
+First level (16 buffers)        1.173 to 1.253 ns
+==============================  =====================================
+
+==============================  =======  ============  ===========  ===================
+Load of the upper tree          Count    Sinks each    Delay bufs   Arrival at its input
+==============================  =======  ============  ===========  ===================
+Taps of the west band           4        116 to 117    2            1.50 to 1.56 ns
+Taps of the north band          4        147 to 148    2            1.50 to 1.53 ns
+Taps of the south band          8        130 to 131    2            1.54 to 1.55 ns
+Taps of the 256x32 macros       5        4 pins        3            1.67 to 1.68 ns
+Tap of the 512x32 macro         1        4 pins        4            1.75 ns
+Clock gates and their clones    58       8 to 176      0 to 3       1.22 to 1.63 ns
+==============================  =======  ============  ===========  ===================
+
+The arrivals in the last column include the delay buffers, about 0.13 ns each.
+A gate's subtree is shallower than a tap's, and a macro's tap has no subtree, so
+they need more. The 49 gates of ``clk_smp`` became 58 by cloning, and the tree
+has 145 delay buffers in all. The clock spread at each stage of the same run is
+in ``runs/16_clock_structure.rst``.
+
+
 Power grid
 ----------
 

@@ -1,87 +1,295 @@
 Integration notes
 =================
 
-``pointer_agc`` is delivered as a hard macro for the SoC's top level. This page
-lists what you get and what the block expects of the chip around it. Ports,
-registers and reports are in ``doc/interface.rst``.
+``pointer_agc`` is a flat IHP SG13G2 hard macro of 1,962.24 by 1,239.84 um
+with six two-port SRAM macros inside. It runs almost entirely on ``clk_smp``
+(122.88 MHz), with a register port on the asynchronous ``clk_cfg`` (up to
+40 MHz). This page tells you how to place, connect, clock, power and test it
+in your chip. The behaviour at the ports and the registers is given in the
+Pointer-AGC interface description.
+
+The views of record come from commit ``COMMIT_OF_RECORD`` and were signed off
+in run ``RUN_OF_RECORD``.
 
 
 Views
 -----
 
-``make views`` writes every view into ``build/flow/views/`` from the final
-database.
+``make views`` writes every view from the final database into
+``build/flow/views/`` and then checks them. The LEF, the three Liberty files
+and the two SDC files are also kept in ``views/``. Sign-off compares those
+copies with the rebuild, so a stale copy fails the sign-off run. After a run
+of record, ``make views-update`` copies the rebuilt ones into ``views/``.
 
-======================================  =============================================
-File                                    Content
-======================================  =============================================
-``pointer_agc.gds``                     layout, SRAM macros and cells included
-``pointer_agc.lef``                     abstract, pins on Metal2 and Metal3,
-                                        supply pins on TopMetal1
-``pointer_agc_slow.lib``,               timing models at 1.08 V 125 C, 1.20 V 25 C
-``pointer_agc_typ.lib``,                and 1.32 V -40 C, each written in a session
-``pointer_agc_fast.lib``                with only its own corner loaded
-``pointer_agc.v``                       final netlist, scan chains stitched
-``pointer_agc_slow.spef`` and others    extracted parasitics of each corner, the
-                                        capacitance scaled by 1.12 (slow), 1.0
-                                        (typical) and 0.88 (fast)
-``pointer_agc_func.sdc``,               the block's own constraints by mode
-``pointer_agc_shift.sdc``
-======================================  =============================================
+==================================  ==============  ==========================================
+File                                Kept in         Content
+==================================  ==============  ==========================================
+``pointer_agc.lef``                 ``views/``      abstract with pins, supply stripes and
+                                                    obstructions
+``pointer_agc_slow.lib``            ``views/``      timing model at 1.08 V, 125 C
+``pointer_agc_typ.lib``             ``views/``      timing model at 1.20 V, 25 C
+``pointer_agc_fast.lib``            ``views/``      timing model at 1.32 V, -40 C
+``pointer_agc_func.sdc``            ``views/``      the block's functional constraints
+``pointer_agc_shift.sdc``           ``views/``      the block's scan shift constraints
+``pointer_agc.gds``                 build only      layout, cells and SRAM macros included
+``pointer_agc.v``                   build only      final netlist, scan chains stitched
+``pointer_agc_slow.spef``,          build only      extracted parasitics, capacitance scaled
+``pointer_agc_fast.spef``                           by 1.12 (slow) and 0.88 (fast)
+==================================  ==============  ==========================================
 
-The timing models are written with an ideal drive on every input and no load
-on the outputs, so your own drivers and loads apply and no driving cell is
-counted twice. The block's SDC files source the sign-off tool's
-``sdc.tcl`` for ``at_mean_arrival``. At the top level you replace that with
-your own clock references.
+Each Liberty model is written in an OpenROAD session that loads only its own
+corner, with the final parasitics and the functional constraints. The inputs
+have an ideal drive and the outputs no load, so that your own drivers and
+loads apply and no driving cell is counted twice. ``scan_en`` is left free
+while the model is written, so the models also carry the setup and hold of
+``scan_in`` and ``scan_en``. ``scan_mode`` is held at 0, so the models have
+no arc on ``scan_mode`` and do not describe the reset bypass of scan mode. The
+twelve notch word bits that tie cells drive (bits 2 to 0 of each word) have
+no arc either.
+
+The block's own constraints count its port budgets from the register whose
+clock arrives nearest the mean of all registers. In the SDC files of
+``views/`` that register's clock pin is written out by name, chosen on the
+final layout with all three corners loaded, so the files can be read without
+the sign-off tool. Use them to time the block's netlist with its SPEF inside
+your chip, or to rerun its own timing.
+
+The check of ``make views`` (``flow/check_views.py``, report in
+``build/flow/reports/check_views.txt``) fails when any of the following does
+not hold:
+
+* Every port is a LEF pin on the edge and layer of the floorplan's pin table.
+* ``VDD`` and ``VSS`` are on TopMetal1 only, and no shape is on TopMetal2.
+* The LEF outline equals the die of the final DEF.
+* Each Liberty model has every port, with setup and hold arcs on every
+  budgeted input and a clock-to-output arc on every budgeted output, both
+  against the clock of the port's budget. The resets need no hold arc, and a
+  port that the functional constraints hold constant or a tie cell drives
+  needs no arc.
+* Each arc fits its budget: input setup plus input delay plus the least clock
+  insertion is within the period, and likewise for hold and for the outputs.
 
 
-Placement and routing
----------------------
+Placement and pins
+------------------
 
-The block is about 1,962 by 1,240 um, long side east to west. Signals use
-Metal1 to Metal5 inside it. TopMetal1 carries the block's VDD and VSS stripes,
-which are its supply pins. TopMetal2 is free over the whole block, so that the
-chip's grid can cross it there. Connect VDD and VSS from TopMetal2 down to the
-TopMetal1 stripes.
+Place the block unmirrored, with its west edge toward the converter and the
+RF control serializer and its east edge toward the report receiver and the
+register master. ``clk_smp`` enters at the southwest corner.
 
-Place the block with its west edge toward the converter and the RF control
-serializer. ``clk_smp`` enters at the southwest corner, and the sample, gain and
-notch pins lie along the west edge in that order from south to north. The
-report and register pins lie on the east edge within the north half. Scan and
-BIST pins lie on the south edge under the west band.
+Every signal pin is a 0.3 um wide, 1 um deep shape on the edge. Positions are
+the pin centres, measured along the edge from the southwest corner, and bus
+bit 0 is nearest that corner.
+
+=======  ======  ===================================  ===================
+Edge     Layer   Ports, in order                      Position (um)
+=======  ======  ===================================  ===================
+West     Metal3  ``clk_smp``                          16.38
+West     Metal3  ``rst_smp_n``                        30.24
+West     Metal3  ``smp_valid``                        44.52
+West     Metal3  ``smp_data[23:0]``                   58.38 to 380.94
+West     Metal3  ``gain_strobe``                      395.22
+West     Metal3  ``gain_code[5:0]``                   409.08 to 479.22
+West     Metal3  ``notch_enable[3:0]``                493.08 to 535.08
+West     Metal3  ``notch0_word[11:0]``                549.36 to 703.50
+West     Metal3  ``notch1_word[11:0]``                717.78 to 871.92
+West     Metal3  ``notch2_word[11:0]``                885.78 to 1,040.34
+West     Metal3  ``notch3_word[11:0]``                1,054.20 to 1,208.34
+East     Metal3  ``clk_cfg``, ``rst_cfg_n``,          656.88 to 664.02
+                 ``reg_req``, ``reg_write``
+East     Metal3  ``reg_addr[7:0]``                    666.54 to 683.34
+East     Metal3  ``reg_wdata[31:0]``                  685.44 to 758.94
+East     Metal3  ``reg_ack``                          761.46
+East     Metal3  ``reg_rdata[31:0]``                  763.56 to 837.06
+East     Metal3  ``rpt_ready``, ``rpt_valid``         839.58 to 842.10
+East     Metal3  ``rpt_data[63:0]``                   844.20 to 993.72
+South    Metal2  ``scan_en``, ``scan_mode``           49.44 to 65.76
+South    Metal2  ``scan_in[7:0]``                     82.08 to 195.84
+South    Metal2  ``scan_out[7:0]``                    212.16 to 326.40
+South    Metal2  ``bist_start``, ``bist_done``        342.72 to 358.56
+South    Metal2  ``bist_fail[5:0]``                   374.88 to 456.48
+=======  ======  ===================================  ===================
+
+West pins are about 14 um apart, east pins about 2.3 um and south pins about
+16.3 um. The north edge has no pins.
+
+The supply pins are the block's vertical TopMetal1 stripes, 2.2 um wide, which
+run over the full height of the core. ``VDD`` has 26 stripes and ``VSS`` 27,
+one of them a short piece near the north edge. Each net repeats every
+75.6 um, and a ``VDD`` stripe lies 6.2 um east of each full ``VSS`` stripe.
+
+The LEF obstructs Metal1 to TopMetal1 over the block, from the south edge up
+to 1,229.13 um, and your router must reach the pins from outside the outline.
+The strip above that, along the north edge, holds no shape of the block.
+TopMetal2 is left free over the whole block for your grid and your signals.
+Drop ``VDD`` and ``VSS`` from your TopMetal2 straps onto the TopMetal1
+stripes with TopVia2. The obstruction on TopMetal1 covers the stripes too, so
+your tool must accept vias onto pin shapes inside an obstruction.
 
 
 Clocks and resets
 -----------------
 
-``clk_smp`` (122.88 MHz) and ``clk_cfg`` (up to 40 MHz) are asynchronous, and
-the block holds its own synchronizers. Drive each reset low asynchronously. The
-block releases each one through a synchronizer in its own domain, so you may
-release them in any order and at any time. The block's sample-clock insertion
-delay is within the specification's 2.7 ns, and port timing counts from the
-mean clock arrival at the port registers, so a top-level tree can balance the
-block against its neighbours with one latency figure.
+``clk_smp`` runs at 122.88 MHz, the converter rate, and its tree is balanced
+inside the block. The specification limits its insertion delay to 2.7 ns and
+its skew to 0.6 ns at the slow corner, so that you can balance the front end's
+sample timing against it. Use the figures below, or the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the Liberty models, in your own balancing.
 
-The budgets at the block's ports are those of the specification: 3.3 ns on the
-sample inputs, 4.4 ns on the gain outputs, 3.7 ns on the notch words and the
-report port, and 12.5 ns on the register port, all in functional mode.
+==========================================  =======  ===============================  =========================
+``clk_smp`` at the slow corner              Limit    Run ``RUN_OF_RECORD``            Run ``clean_signoff_3``
+==========================================  =======  ===============================  =========================
+Insertion delay, latest register            2.7 ns   ``CLK_SMP_INSERTION_OF_RECORD``  2.646 ns
+Skew, own clock report                      0.6 ns   ``CLK_SMP_SKEW_OF_RECORD``       0.815 ns
+Mean arrival at the registers (sign-off)             ``CLK_SMP_MEAN_OF_RECORD``       1.953 ns
+==========================================  =======  ===============================  =========================
+
+In run ``clean_signoff_3`` the mean arrival was 1.289 ns at the typical corner
+and 0.912 ns at the fast corner. The skew of that run misses the limit, and the
+miss stands in the pending list of the sign-off configuration.
+
+``clk_cfg`` runs at up to 40 MHz and has no phase or frequency relation to
+``clk_smp``. Do not balance the two clocks against each other. Every
+crossing goes through the block's own synchronizers and held registers, and
+the block's constraints bound each crossing to one sample period. The mean
+``clk_cfg`` arrival at the slow corner was 0.874 ns in run
+``clean_signoff_3``. In scan shift both clocks run at 25 MHz.
+
+``rst_smp_n`` and ``rst_cfg_n`` are active low. You may assert each one at any
+time, without a clock. The block releases each through a two-flop
+synchronizer on its own clock, so the clock must run for the release to take
+effect, and you may release the two resets in either order. Note the
+following:
+
+* While either domain is in reset, the register port does not acknowledge. A
+  request that you hold across a reset is served once both domains are out of
+  reset.
+* After ``rst_smp_n`` is released, the block clears its histogram memory in
+  256 ``clk_smp`` cycles. No dwell starts before the sweep ends, and a
+  ``bist_start`` edge during the sweep is ignored.
+* With ``scan_mode`` at 1 the synchronizers are bypassed, and the reset pins
+  reach the flops directly.
+
+
+Port budgets
+------------
+
+The block was signed off against the budgets below at the slow, typical and
+fast corners, with 5% on-chip variation, 0.25 ns setup and 50 ps hold
+uncertainty, an ``sg13g2_buf_4`` driving each input and 10 fF on each output.
+Each budget counts from the mean clock arrival at the block's registers, not
+from the clock pin. When your tree gives the outside register the same
+arrival, an input budget is the time from that register's clock edge to the
+block pin, and an output budget is the time from the block pin to the outside
+register's edge, its setup included. Every minimum is 0. For an output this
+means that your path from the pin must cover the outside register's hold
+time.
+
+================================  ==========================================  ========  ========
+Interface                         Ports                                       Clock     Budget
+================================  ==========================================  ========  ========
+Sample stream, in                 ``smp_data``, ``smp_valid``                 clk_smp   3.3 ns
+Gain code, out                    ``gain_code``, ``gain_strobe``              clk_smp   4.4 ns
+Notch words, out                  ``notch0_word`` to ``notch3_word``,         clk_smp   3.7 ns
+                                  ``notch_enable``
+Dwell reports, out                ``rpt_data``, ``rpt_valid``                 clk_smp   3.7 ns
+Dwell reports, in                 ``rpt_ready``                               clk_smp   3.7 ns
+Register port, in                 ``reg_req``, ``reg_write``, ``reg_addr``,   clk_cfg   12.5 ns
+                                  ``reg_wdata``
+Register port, out                ``reg_ack``, ``reg_rdata``                  clk_cfg   12.5 ns
+Memory BIST, in and out           ``bist_start``, ``bist_done``,              clk_smp   4.069 ns
+                                  ``bist_fail``
+Scan, functional mode             ``scan_en``, ``scan_mode``, ``scan_in``     clk_smp   4.069 ns
+                                  and ``scan_out`` bits 0 to 6
+Scan, functional mode             ``scan_in[7]``, ``scan_out[7]``             clk_cfg   12.5 ns
+Every port, scan shift mode       all but the clocks                          own       20 ns
+================================  ==========================================  ========  ========
+
+The sample stream's 3.3 ns and the gain code's 4.4 ns are the tight ones: the
+gain code travels to a distant serializer, and the block leaves it only
+3.738 ns of the 8.138 ns cycle. The resets have no budget of their own. Their
+assertion is bounded to one period of their own clock from the pin, 8.138 ns
+for ``rst_smp_n`` and 25 ns for ``rst_cfg_n``, input delays of 4.069 ns and
+12.5 ns included, and they have no hold check.
 
 
 Power
 -----
 
-The static IR-drop limit of the specification is 3% per rail for the chip as a
-whole, and the block's own drop adds to the chip grid's. Give the block's share
-to the block's sign-off (``ir_drop_pct`` in ``signoff/pointer_agc.limits.toml``)
-and keep the rest for the chip's grid from the pads to the block's TopMetal1
-stripes.
+The specification limits the static IR drop to 3% per rail, for the path from
+your pads to every cell of the block. The block's own drop and your grid's
+drop add, so your grid may drop at most 3% less the block's own figure at the
+block's TopMetal1 stripes. The block's sign-off took its stripes as ideal
+supplies.
+
+=====================================  =====  ==========================  ============================
+Figure                                 Limit  Run ``RUN_OF_RECORD``       Run ``clean_signoff_3``
+=====================================  =====  ==========================  ============================
+Static IR drop, ``VDD``, estimate      3%     ``IR_VDD_OF_RECORD``        0.138% (1.66 mV)
+Static IR drop, ``VSS``, estimate      3%     ``IR_VSS_OF_RECORD``        0.098% (1.17 mV)
+Left to your grid, ``VDD``             3%     ``IR_SHARE_OF_RECORD``      2.86%
+Workload power, typical, estimate             ``POWER_OF_RECORD``         58.9 mW (SRAMs 9.5 mW,
+                                                                          clock tree 20.6 mW)
+=====================================  =====  ==========================  ============================
+
+The power comes from the testbench's workload run (sustained full-rate
+samples, four frames a dwell, clip bursts) at the typical corner, and is about
+49 mA at 1.2 V.
 
 
 Test
 ----
 
-Hold ``scan_en`` and ``scan_mode`` at 0 in functional operation. Scan shift runs
-at 25 MHz on both clocks. Chains 0 to 6 hold ``clk_smp`` flops and chain 7 the
-``clk_cfg`` flops. The memory test starts on a rising edge of ``bist_start``
-while ``RUN`` is 0 and the block is idle, and takes about 5,100 cycles.
+Scan runs with ``scan_mode`` at 1 for the whole test and ``scan_en`` at 1
+while shifting, with both clocks at 25 MHz. ``scan_en`` opens every clock gate
+in shift. Chains 0 to 6 hold ``clk_smp`` flops and chain 7 the ``clk_cfg``
+flops. No chain mixes the two clocks.
+
+=======  ===============  ================  ========  ============================
+Chain    Input            Output            Clock     Length in ``clean_signoff_3``
+=======  ===============  ================  ========  ============================
+0 to 5   ``scan_in[i]``   ``scan_out[i]``   clk_smp   786 flops each
+6        ``scan_in[6]``   ``scan_out[6]``   clk_smp   785 flops
+7        ``scan_in[7]``   ``scan_out[7]``   clk_cfg   81 flops
+=======  ===============  ================  ========  ============================
+
+The chains are stitched by location, so their lengths can change between
+layouts. ``make scan-sim`` prints the lengths of the final netlist and shifts a
+pattern through every chain. Only shift is a sign-off mode. Capture runs the
+functional paths, which were signed off at 122.88 MHz with ``scan_mode`` at 0.
+With ``scan_mode`` at 1 the reset pins reach the flops directly, so hold both
+resets high during capture. Hold ``scan_en`` and ``scan_mode`` at 0 in
+functional operation.
+
+The memory test runs March C- on all six SRAMs at once. You start it as
+follows:
+
+1. Leave ``CONTROL.RUN`` at 0 and wait until the sequencer, the histogram
+   sweep and any earlier test are idle (``STATUS`` bits 0 to 2 read 0).
+2. Raise ``bist_start`` for at least one ``clk_smp`` cycle. The block takes
+   its rising edge, and ignores an edge at any other time.
+3. The test takes about 5,200 ``clk_smp`` cycles. ``bist_done`` then rises
+   and stays high until the next accepted start.
+4. ``bist_fail[i]`` is 1 when memory ``i`` gave a wrong word: 0 and 1 frame 0
+   even and odd, 2 and 3 frame 1 even and odd, 4 bin powers, 5 histogram. The
+   same bits read in ``BIST_STATUS``.
+
+A histogram sweep of 256 cycles follows the test. A reset of ``clk_smp`` or
+the next accepted start clears ``bist_done`` and ``bist_fail``.
+
+
+Estimates
+---------
+
+The following figures rest on an abstract or on a model that stands in for a
+missing one, and are estimates:
+
+* The Liberty models are themselves timing abstracts of the block, written
+  from one corner each.
+* At the fast corner the SRAMs are timed with their -55 C view, because the
+  kit has none at -40 C.
+* The IR drop counts the SRAMs at the supply pins of their abstracts, with
+  their internal grid left out.
+* The power takes the SRAMs from their Liberty view at the typical corner,
+  and the activity from a run without cell delays, which leaves glitches out.
+* DRC and LVS take the SRAMs as the kit's black boxes.

@@ -523,21 +523,48 @@ Power
 
 Clock
    ``clk_smp`` enters at the southwest corner. The specification's limits are
-   2.7 ns of insertion delay and 0.6 ns of skew at the slow corner. The plan
-   was a scripted trunk up the west band with branches east along the two
-   bands, routed with a non-default rule. The tree that was built is the tree
-   builder's, shaped by script: a root buffer at the clock pin, a buffer every
-   200 um, a buffer of its own for each group of sinks over 150 um from its
-   leaf buffer, the loads of any clock buffer over 8 split among copies of it,
-   and the bin-power memory's clock pins moved 0.2 ns earlier. Clock nets route
-   on Metal4 and Metal5, and the nets between clock buffers with double width
-   and spacing. It met the limits (``runs/07_clock_tree.rst``), so the trunk
-   was not built. The routed repair takes the double-width rule off those nets
-   just before it routes again, because the router's repair pass rerouted nets
-   on the rule that it had not been asked to touch, and left some open; without
-   the rule their wires stay as routed (``runs/13_routed_repair.rst``,
-   ``runs/14_clean_signoff.rst``).
+   2.7 ns of insertion delay and 0.6 ns of skew at the slow corner, counted
+   over every register and the 12 macro clock pins. The tree is built by
+   ``flow/cts.tcl`` in five steps, each finding its objects in the placed
+   design by query:
 
+   * Clock gates are cloned by register cluster. Registers of one gate closer
+     than 150 um chain into one cluster, a cluster of fewer than 8 registers
+     joins the nearest other cluster of its gate, and a cluster of over 200 is
+     split in two. Each cluster gets its own copy of the gate on the same
+     enable and test enable, placed at the cluster's centroid.
+   * A trunk of ``sg13g2_buf_16`` runs from a root buffer at the clock pin north
+     up the west band and east to the centre of the tree, with a buffer at
+     most every 500 um. From the centre, an upper tree of ``sg13g2_buf_16`` is
+     built level by level, each level splitting its loads into compact groups
+     of at most 8, so that every tap and every gate lies at the same depth.
+   * The loads of the upper tree are the gates and the taps. The free
+     registers of each band (west, north, south) are split into compact groups
+     of at most 200, each with a tap at its centroid. Each macro takes its
+     four clock pins from a tap of its own at the pins, which lie in the band
+     that they face.
+   * The tree builder builds the subtree below each tap and gate, in clusters
+     of at most 8 within 120 um. A buffer whose loads exceed the fanout limit
+     of 8 is split into copies of ``sg13g2_buf_8`` on the same input, and each
+     gate drives its loads through one ``sg13g2_buf_16`` beside it, because
+     ``sg13g2_slgcp_1`` is too weak to drive several buffers at a sharp edge.
+   * Each tap and gate whose latest sink is early gets ``sg13g2_buf_4`` delay
+     buffers in front of it, to within half a buffer's delay of the latest
+     register of the unpadded tree (``flow/clock_balance.tcl``). The 256x32
+     macros are balanced 0.25 ns ahead of that, which keeps the hold repair at
+     their inputs small. The 512x32 bin-power memory is balanced 0.25 ns ahead
+     of its own capture registers, because its read path leaves under 0.5 ns
+     at the slow corner. Both offsets count inside the 0.6 ns.
+
+   The derivation of the trunk and the measured figures are in
+   ``doc/floorplan.rst`` (Clock tree). Nets between clock buffers route on
+   Metal4 and Metal5 with double width and spacing, and the nets to the
+   registers route on Metal2 to Metal5 like signals. Clock nets are routed in
+   the same detailed routing pass as the signals. The routed repair takes the
+   double-width rule off the nets between buffers just before it routes
+   again, because the router's repair pass rerouted nets on the rule that it
+   had not been asked to touch, and left some open
+   (``runs/13_routed_repair.rst``, ``runs/14_clean_signoff.rst``).
 
 Timing
 ------

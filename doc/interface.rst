@@ -90,9 +90,11 @@ With both domains out of reset, a request is taken at the first rising edge
 of ``clk_cfg`` at which ``reg_req`` is high, once ``reg_ack`` has been low for
 three ``clk_cfg`` cycles. A write is loaded into its register at the fifth
 rising edge of ``clk_smp`` after that edge, and the register holds the new
-value from the cycle that this edge begins. The request crosses a two-flop
-synchronizer, so in silicon the load can also fall on the sixth edge when a
-``clk_smp`` edge follows the ``clk_cfg`` edge closely.
+value from the cycle that this edge begins. A read returns every bit as it is
+in the cycle that the third rising edge of ``clk_smp`` after that edge begins.
+The request crosses a two-flop synchronizer, so in silicon both can also come
+one ``clk_smp`` edge later (the sixth edge for a write, the fourth for a read)
+when a ``clk_smp`` edge follows the ``clk_cfg`` edge closely.
 
 
 Registers
@@ -183,6 +185,23 @@ Memory BIST
 histogram sweep and the test are idle. An edge at any other time is ignored and
 changes no output.
 
+An accepted test always takes the same time. ``bist_done`` rises at the
+5,126th rising edge of ``clk_smp`` after the edge that first samples
+``bist_start`` high. The test then hands over to the histogram sweep. When
+``bist_done`` rises at the edge that begins cycle ``h``, the ``STATUS`` bits
+read as follows:
+
+=========  ==========================  =============================
+Cycle      Bit 2 (BIST running)        Bit 1 (histogram sweep)
+=========  ==========================  =============================
+``h``      1                           0
+``h + 1``  1                           1
+``h + 2``  0                           1
+=========  ==========================  =============================
+
+Bit 2 therefore falls one cycle after bit 1 rises, and both read 1 in cycle
+``h + 1`` only.
+
 
 Where requests meet
 -------------------
@@ -208,7 +227,9 @@ Register write loaded next to a start step         the start step in cycle ``d``
                                                    sequencer stops with gain and notches unchanged
 ``RUN`` set while a BIST or sweep runs             the first dwell starts when both are done
 ``bist_start`` while ``RUN`` is 1 or a dwell runs  ignored
-Read of a read-only register as it changes         the value before the change
+Read of a read-only register as it changes         the value in the cycle that the read samples (see
+                                                   `Register port`_). A change at the edge that ends
+                                                   that cycle is not seen
 Report queued with fewer than 8 words free         the whole report is dropped and counted
 Fast attack in the start cycle                     dropped; the start step clears the window
 Fast attack during end processing                  stepped at once; the start step then applies the lower of

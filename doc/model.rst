@@ -118,11 +118,20 @@ Report FIFO                   16 words, whole-report drops, drop counts, against
                               ``rpt_ready`` pattern
 ============================  ==================================================================
 
-The model does not cover the register port's handshake timing, BIST, scan, the
-histogram sweep, the internal pipelines of the units, or the cycles in which
-report words arrive. It compares reports by order and content only. It takes a
-register write as landed in the cycle given in ``writes.hex``, which is safe
-because the generator keeps every write at least 300 cycles from a start step.
+The model does not cover the register port's handshake timing, the ``STATUS``
+register, BIST, scan, the histogram sweep, the internal pipelines of the units,
+or the cycles in which report words arrive. It compares reports by order and
+content only.
+
+It takes a register write as landed in the cycle given in ``writes.hex``, so
+the register holds the new value from that cycle on. A start step in cycle
+``d`` copies the registers as they are in cycle ``d``, and ``RUN`` is read one
+cycle before the step, in cycle ``d - 1``. In most cases the generator keeps
+every write at least 300 cycles from a start step, so the exact landing cycle
+does not matter. The ``write_at_start`` case instead places its writes in the
+cycle before, the cycle of and the cycle after a step, and the testbench lands
+each of them in exactly its cycle through the register port's timing.
+
 It takes a report word as offered two cycles after it is pushed, which is safe
 because every ``rpt_ready`` edge is at least 40 cycles from a report queuing
 cycle. A segment runs one sequence of dwells from one ``RUN``. A second

@@ -29,7 +29,8 @@ folder ``tests/cases/NAME/``, and ``+period_ns`` sets the ``clk_smp`` period
 (8.138 ns by default). ``+test=NAME+NAME`` plays several cases in one run, one
 after the other, with the reset between them that separates segments.
 ``clk_cfg`` runs at 25 ns with a phase that drifts against ``clk_smp``, except
-for the low phases that the ``write_at_start`` case stretches. The case files
+for the low phases that the ``write_at_start`` case and the ``STATUS`` reads of
+the ``bist`` run stretch. The case files
 are committed. When the model changes you regenerate them with::
 
     python3 model/gen_cases.py
@@ -191,9 +192,10 @@ Case                  Stimulus and extra checks                                 
                       dropped, then ``RUN`` cleared
 ``smp_reset``         ``rst_smp_n`` in the middle of a dwell, then a fresh run        DR5
 ``handshake``         ``rst_cfg_n`` and ``rst_smp_n`` trials on open transfers        DR8, DR13
-``bist``              BIST from idle, ``RUN`` written during a BIST,                  DR7
-                      ``bist_start`` during the sweep and during dwells, six
-                      blockers ranked by power with one tie
+``bist``              BIST from idle with ``STATUS`` read at the hand-off to the      DR7
+                      sweep, ``RUN`` written during a BIST, ``bist_start`` during
+                      the sweep and during dwells, six blockers ranked by power
+                      with one tie
 ====================  ==============================================================  ==============  ==============
 
 ``FIGURE fft_frame_cycles`` is the ``FFT_CYCLES`` register, the longest frame
@@ -252,12 +254,24 @@ BIST run
 --------
 
 The ``bist`` run raises ``bist_start`` during the histogram sweep after
-power-on, where it must be ignored. It then runs the test twice from idle. Each
-time ``bist_done`` must fall with the accepted start, ``STATUS`` must show the
-test running, ``bist_done`` must rise with ``bist_fail`` = 0 and
+power-on, where it must be ignored. It then runs the test three times from
+idle. Each time ``bist_done`` must fall with the accepted start, ``STATUS``
+must show the test running, ``bist_done`` must rise 5,126 cycles after the edge
+that first samples ``bist_start`` high, with ``bist_fail`` = 0, and
 ``BIST_STATUS`` must read 1.
 
-The segment itself is started by a third test. The bench writes the
+Each of these tests also gets one ``STATUS`` read landed at its hand-off to the
+histogram sweep. With ``h`` the cycle that begins with the rise of
+``bist_done``, the reads sample cycles ``h``, ``h + 1`` and ``h + 2`` and must
+return ``00000004``, ``00000006`` and ``00000002``. These values follow from
+the rules of the interface description, because the model does not cover
+``STATUS``. The bench places each read as it places the writes of
+``write_at_start`` (see `Writes at a start step`_), with the edge that takes the
+request 0.2, 0.5 or 0.8 of a cycle into the cycle three cycles before the
+sampled one. Together the three reads fix the cycle in which bit 1 rises, the
+cycle in which bit 2 falls, and the cycle that a read samples.
+
+The segment itself is started by a fourth test. The bench writes the
 configuration, starts the test from idle and writes ``RUN`` = 1 while it runs.
 It then polls ``STATUS`` until bits 1 and 2 are both low. The first read must
 still show the test running, one read must show the sweep, and a read raised
@@ -326,67 +340,129 @@ Mutants
 -------
 
 The mutant check of sign-off run ``clean_signoff_3`` drew 30 mutants over all
-modules and 20 in control logic, and three of them survived. No test catches
-them. Two change no port, and the third changes one ``STATUS`` bit in a single
-cycle that the interface description leaves open. Each was applied to a copy
-of the RTL outside the repository, and all twelve runs of the bench, with
-``write_at_start``, pass on each of them.
+modules and 20 in control logic, and three of them survived. Two change no
+port, which the proofs below show. The third changes one ``STATUS`` bit in a
+single cycle, which the interface description fixes and the ``bist`` run
+checks. A mutant check of sign-off (``--only mutants``) with this bench on the
+same RTL catches 94 in the ``bist`` run, and 28 and 100 still survive.
 
-========  ====================================  =================================  ===========================
+========  ====================================  =================================  ===============================
 Survivor  Place                                 Mutation                           Verdict
-========  ====================================  =================================  ===========================
-28        ``rtl/agc_sync.sv`` line 15,          reset of ``sync_stage2`` lost      changes no port (proved)
-          ``u_reg_port.u_request_sync``
-94        ``rtl/agc_bist.sv`` line 203,         ``phase == HANDOFF`` stuck at 0    ``STATUS`` bit 2 falls one
-          ``u_bist.busy``                                                          cycle late, not specified
-100       ``rtl/agc_blocker_search.sv`` line    ``start`` stuck at 1 in            changes no port (proved)
-          39, ``u_decision.u_search``           ``start | searching``
+========  ====================================  =================================  ===============================
+28        ``rtl/agc_sync.sv`` line 15,          reset of ``sync_stage2`` lost      changes no port, proved by
+          ``u_reg_port.u_request_sync``                                            ``make mutant-proofs``
+94        ``rtl/agc_bist.sv`` line 203,         ``phase == HANDOFF`` stuck at 0    caught by the ``bist`` run
+          ``u_bist.busy``
+100       ``rtl/agc_blocker_search.sv`` line    ``start`` stuck at 1 in            changes no port, proved by
+          39, ``u_decision.u_search``           ``start | searching``              ``make mutant-proofs``
           ``.u_search_gate.enable``
-========  ====================================  =================================  ===========================
+========  ====================================  =================================  ===============================
+
+Survivor 94
+   The mutant keeps ``busy`` high one cycle longer when the BIST hands over to
+   the histogram sweep, so ``STATUS`` bit 2 falls in cycle ``h + 3`` instead of
+   ``h + 2``. ``busy`` drives only that bit and the sequencer's start
+   condition, and the sweep holds off the start for longer anyway. The read of
+   cycle ``h + 2`` in the ``bist`` run (see `BIST run`_) catches it. The runs
+   below show that the check acts. The first is the ``bist`` run as
+   ``make bench-one TEST=bist`` runs it. The others were made once, on copies of
+   the RTL or of the bench outside the repository, and are not kept.
+
+   ===================================  ======  =======  ==============================================
+   Run                                  Result  Seconds  First failure
+   ===================================  ======  =======  ==============================================
+   ``bist`` on the RTL                  pass    0.28
+   ``bist`` with mutant 94              fail    0.26     ``STATUS`` reads ``00000006`` in cycle
+                                                         ``h + 2``, expected ``00000002``
+   bench that takes the read's sample   fail    0.10     ``STATUS`` reads ``00000006`` in cycle ``h``,
+   at the second edge                                    expected ``00000004``
+   bench that takes the read's sample   fail    0.18     ``STATUS`` reads ``00000004`` in cycle
+   at the fourth edge                                    ``h + 1``, expected ``00000006``
+   ===================================  ======  =======  ==============================================
 
 Survivor 28
    A ``clk_smp`` reset holds ``access_strobe`` and ``ack_level`` at 0, and the
    reset synchronizer keeps the reset for at least two ``clk_smp`` edges. At
    the first of them the unreset second stage takes the cleared first stage.
    Before that it can only reload the access fields, and every transfer loads
-   them again before its strobe. A proof with SymbiYosys (``abc pdr``, 50 s) on
-   a miter of the two reset synchronizers, the register port and the register
-   file, original against mutant, with free clocks, resets, requests and
-   status inputs from a start of zeros, shows ``reg_ack``, ``reg_rdata`` and
-   every configuration output equal in every step. The same miter fails in 23
-   steps when the mutant also loses the hold term of ``ack_level``, and a cover
-   shows the two ``request_seen`` flops apart.
+   them again before its strobe. The proof runs on a miter of the two reset
+   synchronizers, the register port and the register file (one channel, as the
+   top is built), original against mutant, with free clocks, resets, requests
+   and status inputs from a start of zeros. Only ``u_request_sync`` gets the
+   copy of the synchronizer whose second stage is a plain flop without reset.
+   ``reg_ack``, ``reg_rdata`` and every configuration output must be equal in
+   every step.
 
 Survivor 100
    With the gate held open, the search registers also clock outside a search.
    No search read is then issued or in flight, so ``check_valid`` stays 0, no
    blocker is ranked, and the notch list, ``search_read`` and the counters
-   hold. Only the power window and ``search_addr`` move, and ``search_addr``
-   reaches the bin-power memory only as its port B address while port B does
-   not read. A k-induction proof with SymbiYosys (yices, depth 6, 6 s, with
-   invariants on the read count) on a miter of the blocker search and the
-   averager, original against mutant, shows the memory's enables, its address
-   and data while enabled, and the notch list equal in every step. It assumes
-   two things that the top guarantees. A search starts only when none runs, and
-   searches keep clear of bin-power updates, which the averager asserts. The
-   memory's read data is one input shared by both sides, which is sound because
-   both give the memory the same reads and writes. With ``>=`` for ``>`` at the
-   threshold, the same miter fails in 19 steps.
+   hold. Only the power window, ``check_bin`` and ``search_addr`` move, and
+   ``search_addr`` reaches the bin-power memory only as its port B address
+   while port B does not read. The proof runs on a miter of the blocker search
+   and the averager, original against mutant. The memory's enables, its address
+   and data while enabled, and the notch list must be equal in every step. It
+   is a k-induction, with invariants on the count of reads in flight and on the
+   state of the two copies. It assumes two things that the top guarantees. A
+   search starts only when none runs, and searches keep clear of bin-power
+   updates, which the averager asserts. The memory's read data is one input
+   shared by both sides, which is sound because both give the memory the same
+   reads and writes.
 
-Survivor 94
-   The mutant keeps ``busy`` high one cycle longer when the BIST hands over to
-   the histogram sweep. A proof with SymbiYosys (``abc pdr``, 1 s) on the BIST
-   alone, original against mutant, shows every other output and the phase
-   equal, and ``busy`` different only in the cycle after the hand-off ends.
-   ``busy`` drives only ``STATUS`` bit 2 and the sequencer's start condition,
-   and the sweep holds off the start for 256 cycles anyway. Bit 2 therefore
-   falls one cycle later, while bit 1 already shows the sweep. The interface description does not say in which cycle bit 2
-   falls, and no rule says which ``clk_smp`` cycle a read samples, so no test is
-   written. A test needs both, for instance bit 2 falling in the cycle after bit
-   1 rises, and a read rule like the one for writes.
+Mutant proofs
+-------------
 
-The miters and their runs are kept outside the repository, and ``make`` does
-not repeat them.
+You run the proofs of survivors 28 and 100 with::
+
+    make mutant-proofs
+
+The target is not part of CI. For each run, ``tests/formal/make_mutant.py``
+copies the files of ``rtl/`` that the mutant touches into
+``build/formal/copies/`` and makes the change there under a new module name.
+It refuses a line that no longer holds the text it expects, so an edit of the
+RTL cannot move the mutation unnoticed. SymbiYosys then runs one task of
+``tests/formal/mutant_28.sby`` or ``mutant_100.sby`` on the miter in
+``tests/formal/`` (``miter_28.sv``, ``miter_100.sv``). Each mutant has three
+tasks:
+
+* ``prove`` proves the miter and must pass.
+* ``broken`` checks a copy with a second change that does reach the ports, and
+  must fail. For 28 the hold term of ``ack_level`` is lost as well, and for 100
+  the threshold compare takes ``>=`` for ``>``.
+* ``cover`` must reach a step in which the mutant's own state differs from the
+  original, so the proof is not vacuous.
+
+The target prints each task's status and wall time, and it fails when a task
+ends with any other status than the expected one. A proof that is undecided
+(``UNKNOWN``), a task that runs past ``FORMAL_TIMEOUT`` (600 s) or leaves no
+status, and a broken copy that passes all count as failures. One run of the
+target on this RTL gave these results, one task at a time:
+
+========  =======  ======================  ==================================  =======
+Mutant    Task     Engine and depth        Status                              Seconds
+========  =======  ======================  ==================================  =======
+28        prove    ``abc pdr``             PASS                                42.1
+28        broken   ``smtbmc yices``, 40    FAIL, ``reg_rdata`` in step 23      40.5
+28        cover    ``smtbmc yices``, 40    PASS, stages apart in step 12       2.3
+100       prove    ``smtbmc yices``, 6     PASS by k-induction                 6.1
+100       broken   ``smtbmc yices``, 40    FAIL, notch list in step 19         9.0
+100       cover    ``smtbmc yices``, 40    PASS, addresses apart in step 1     3.3
+========  =======  ======================  ==================================  =======
+
+The whole target took 105 s. These runs show that it fails. They were made
+once, the last three on a copy of the repository, and are not kept.
+
+=================================================  ======  ==========================================
+Run                                                Result  Report
+=================================================  ======  ==========================================
+``FORMAL_TIMEOUT=5``                               fail    28 ``prove`` ``TIMEOUT`` after 5.0 s
+``sby`` not on the ``PATH``                        fail    100 ``cover`` ``NONE``
+100 ``prove`` without its invariants               fail    ``UNKNOWN`` after 1.6 s, the induction
+                                                           step fails
+100 ``broken`` without its second change           fail    ``TIMEOUT`` after 600 s, no ``FAIL``
+line 39 of ``rtl/agc_blocker_search.sv`` edited    fail    no mutant copy, line 39 holds
+                                                           other text
+=================================================  ======  ==========================================
 
 Limits of the bench
 -------------------
@@ -402,8 +478,9 @@ Limits of the bench
   the design. Only the pass result is checked.
 * The rule that a ``clk_smp`` reset stops new transfers is checked through
   ``reg_ack`` staying low and through the values returned, not directly.
-* The cycle in which ``STATUS`` bit 2 falls, once the sweep after a BIST has
-  begun, is not checked. The specification does not fix it, and a read
-  samples ``STATUS`` in a cycle that the bench does not choose.
+* Landed writes and reads are placed so that the request synchronizer takes
+  the request at the first possible ``clk_smp`` edge. The edge later that
+  silicon can also give is not simulated.
 * A clock gate that is held open outside its unit's work, such as the
-  blocker search's gate, changes no port and is not tested (see `Mutants`_).
+  blocker search's gate, changes no port, so the bench cannot test it. For the
+  blocker search's gate ``make mutant-proofs`` proves this (see `Mutants`_).

@@ -20,6 +20,12 @@ module pointer_agc_tb;
   // A write is loaded at this clk_smp edge after the clk_cfg edge that takes its request
   localparam int WRITE_LOAD_EDGES = 5;
 
+  // A read samples the cycle that begins at this clk_smp edge after that clk_cfg edge
+  localparam int READ_SAMPLE_EDGES = 3;
+
+  // A BIST raises bist_done at this clk_smp edge after the one that first samples bist_start high
+  localparam int BIST_CYCLES = 5126;
+
   // Time-outs, in cycles of the named clock
   localparam int REG_TIMEOUT_CFG = 400;
   localparam int START_TIMEOUT_SMP = 20000;
@@ -195,6 +201,7 @@ module pointer_agc_tb;
   logic [59:0] prev_notch = '0;
   logic prev_rst_smp_n = 1'b1;
   bit bist_done_expected = 1'b0;
+  realtime bist_done_rise = 0.0;
   bit bist_under_run = 1'b0;
   logic [6:0] seg_bist_outputs = '0;
   logic [23:0] traffic_lfsr = 24'h5A5A5A;
@@ -552,6 +559,9 @@ module pointer_agc_tb;
   always @(posedge rst_smp_n)
     smp_release_time = $realtime;
 
+  always @(posedge bist_done)
+    bist_done_rise = $realtime;
+
   // Outputs of the clk_cfg side move only at its clock edge, and reg_ack also at rst_cfg_n
   always @(reg_ack) begin
     if (checks_on && $realtime != cfg_edge_time && $realtime != cfg_reset_time)
@@ -650,16 +660,13 @@ module pointer_agc_tb;
     reg_close();
   endtask
 
-  // Raise a write so that its register holds the new value from cycle land on. One clk_cfg low
-  // phase is stretched to put the request edge a fraction into the cycle WRITE_LOAD_EDGES
-  // before land, so that the load edge is the one that begins land.
-  task automatic reg_write_landing(input logic [7:0] addr, input logic [31:0] data, input int land,
-                                   input real fraction);
-    realtime target;
+  // Raise a transfer so that the clk_cfg edge at target takes it. One clk_cfg low phase is
+  // stretched to put that edge there.
+  task automatic reg_raise_at(input bit write, input logic [7:0] addr, input logic [31:0] data, input realtime target,
+                              input string what, output bit placed);
     realtime fall;
-    logic [31:0] unused;
 
-    target = cycle0_rise + (real'(land - WRITE_LOAD_EDGES) + fraction) * period_ns;
+    placed = 1'b0;
 
     // Leave reg_ack low for three clk_cfg cycles, so that the first edge takes the request
     repeat (3) @(posedge clk_cfg);
@@ -667,7 +674,7 @@ module pointer_agc_tb;
       @(posedge clk_cfg);
       fall = $realtime + 12.5;
       if (target < fall + 12.5) begin
-        fail($sformatf("write to %02h for cycle %0d raised too late", addr, land));
+        fail($sformatf("%s raised too late", what));
         return;
       end
       if (target < fall + 37.5)
@@ -676,20 +683,52 @@ module pointer_agc_tb;
     cfg_stretch_ns = target - fall - 12.5;
     @(negedge clk_cfg);
     if (reg_ack !== 1'b0) begin
-      fail($sformatf("reg_ack high before the write to %02h for cycle %0d", addr, land));
+      fail($sformatf("reg_ack high before the %s", what));
       return;
     end
-    reg_write = 1'b1;
+    reg_write = write;
     reg_addr = addr;
-    reg_wdata = data;
+    reg_wdata = write ? data : $urandom;
     reg_req = 1'b1;
     @(posedge clk_cfg);
     if ($realtime - target > 0.002 || target - $realtime > 0.002)
       fail($sformatf("clk_cfg edge at %0t, wanted at %0t", $realtime, target));
+    placed = 1'b1;
+  endtask
+
+  // Raise a write so that its register holds the new value from cycle land on. The request edge
+  // falls a fraction into the cycle WRITE_LOAD_EDGES before land, so that the load edge is the
+  // one that begins land.
+  task automatic reg_write_landing(input logic [7:0] addr, input logic [31:0] data, input int land,
+                                   input real fraction);
+    realtime target;
+    logic [31:0] unused;
+    bit placed;
+
+    target = cycle0_rise + (real'(land - WRITE_LOAD_EDGES) + fraction) * period_ns;
+    reg_raise_at(1'b1, addr, data, target, $sformatf("write to %02h for cycle %0d", addr, land), placed);
+    if (!placed)
+      return;
     $display("[bench] write to %02h raised for cycle %0d, clk_cfg edge %.2f of a cycle into cycle %0d", addr,
              land, fraction, land - WRITE_LOAD_EDGES);
     reg_wait_ack(addr, unused);
     shadow_write(addr, data);
+    reg_close();
+  endtask
+
+  // Raise a read so that it samples the cycle that begins at the clk_smp edge sample_rise. The
+  // request edge falls a fraction into the cycle READ_SAMPLE_EDGES before that one.
+  task automatic reg_read_landing(input logic [7:0] addr, input realtime sample_rise, input real fraction,
+                                  output logic [31:0] data);
+    realtime target;
+    bit placed;
+
+    data = 'x;
+    target = sample_rise + (fraction - real'(READ_SAMPLE_EDGES)) * period_ns;
+    reg_raise_at(1'b0, addr, '0, target, $sformatf("read of %02h", addr), placed);
+    if (!placed)
+      return;
+    reg_wait_ack(addr, data);
     reg_close();
   endtask
 
@@ -926,14 +965,23 @@ module pointer_agc_tb;
   endtask
 
   // BIST runs from idle
+  // Each pass lands one STATUS read at the hand-off to the sweep, in cycle h, h + 1 or h + 2 when
+  // bist_done rises at the edge that begins h. Bits 2 and 1 must read 10, 11 and 01.
   task automatic bist_from_idle(input int pass);
     logic [31:0] data;
+    logic [31:0] expected;
     longint start;
+    realtime start_rise;
+    realtime handoff_rise;
+    int offset;
+    int cycles;
 
     phase = S_BIST;
     @(negedge clk_smp);
     bist_start = 1'b1;
     start = abs_cycle;
+    start_rise = $realtime + half_period_ns;
+    handoff_rise = start_rise + real'(BIST_CYCLES) * period_ns;
     wait_smp(4);
     if (bist_done !== 1'b0)
       fail("bist_done not cleared by an accepted start");
@@ -941,6 +989,22 @@ module pointer_agc_tb;
     if (data[2] !== 1'b1)
       fail($sformatf("STATUS %08h does not show the BIST running", data));
     bist_start = 1'b0;
+
+    // Land a STATUS read in the hand-off
+    offset = pass - 1;
+    case (offset)
+      0: expected = 32'h4;
+      1: expected = 32'h6;
+      default: expected = 32'h2;
+    endcase
+    if (handoff_rise - 30.0 * period_ns > $realtime)
+      #(handoff_rise - 30.0 * period_ns - $realtime);
+    reg_read_landing(ADDR_STATUS, handoff_rise + real'(offset) * period_ns, 0.2 + 0.3 * real'(offset), data);
+    $display("[bench] STATUS read landed in cycle h + %0d of the BIST hand-off: %08h", offset, data);
+    if (data !== expected)
+      fail($sformatf("STATUS reads %08h in cycle h + %0d of the BIST hand-off, expected %08h", data, offset,
+                     expected));
+
     while (bist_done !== 1'b1) begin
       @(negedge clk_smp);
       if (abs_cycle - start > longint'(BIST_TIMEOUT_SMP)) begin
@@ -948,7 +1012,10 @@ module pointer_agc_tb;
         return;
       end
     end
-    $display("[bench] BIST %0d done after %0d cycles, bist_fail %06b", pass, abs_cycle - start, bist_fail);
+    cycles = $rtoi((bist_done_rise - start_rise) / period_ns + 0.5);
+    $display("[bench] BIST %0d done after %0d cycles, bist_fail %06b", pass, cycles, bist_fail);
+    if (cycles != BIST_CYCLES)
+      fail($sformatf("bist_done rose %0d cycles after the start, expected %0d", cycles, BIST_CYCLES));
     if (bist_fail !== 6'b0)
       fail($sformatf("BIST from idle fails memories %06b", bist_fail));
     wait_smp(2);
@@ -1184,6 +1251,7 @@ module pointer_agc_tb;
         fail("bist_start during the histogram sweep was not ignored");
       bist_from_idle(1);
       bist_from_idle(2);
+      bist_from_idle(3);
     end
 
     // Configure and read back

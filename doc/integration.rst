@@ -268,7 +268,7 @@ follows:
    sweep and any earlier test are idle (``STATUS`` bits 0 to 2 read 0).
 2. Raise ``bist_start`` for at least one ``clk_smp`` cycle. The block takes
    its rising edge, and ignores an edge at any other time.
-3. The test takes about 5,200 ``clk_smp`` cycles. ``bist_done`` then rises
+3. The test takes 5,126 ``clk_smp`` cycles. ``bist_done`` then rises
    and stays high until the next accepted start.
 4. ``bist_fail[i]`` is 1 when memory ``i`` gave a wrong word: 0 and 1 frame 0
    even and odd, 2 and 3 frame 1 even and odd, 4 bin powers, 5 histogram. The

@@ -467,7 +467,7 @@ requires.
 ``bist_done`` rises when the test ends and stays high until the next accepted
 start. ``bist_fail[i]`` is 1 when memory ``i`` gave a wrong word. Both are
 cleared by the next accepted start and by reset. The histogram sweep follows the
-test. The test takes about 5,200 cycles.
+test. The test takes 5,126 cycles, counted as in ``doc/interface.rst``.
 
 
 Scan

@@ -73,12 +73,12 @@ Stage                     ``clock_taps``                  ``clock_taps_3``
 tree estimate             2.340           0.350           2.155           0.371
 after repair              2.336           0.340           2.150           0.375
 global route              2.377           0.375           2.181           0.421
-detailed route            2.389           0.381           ROUTED_INS      ROUTED_SKEW
-final, extracted          2.379           0.385           FINAL_INS       FINAL_SKEW
+detailed route            2.389           0.381           2.205      0.433
+final, extracted          2.379           0.385           2.214       0.448
 ========================  ==============  ==============  ==============  ==============
 
-Routing added 0.035 ns to the spread of ``clock_taps`` from the repair to the final
-database. The registers of ``clock_taps_3`` spread over 0.19 ns after repair; the
+Routing added 0.045 ns to the spread of ``clock_taps`` and 0.073 ns to that of
+``clock_taps_3``, from the repair to the final database. The registers of ``clock_taps_3`` spread over 0.19 ns after repair; the
 rest of its skew is the macro offsets. Delay buffers: 312 in ``clock_taps``, 145 in
 ``clock_taps_3``.
 
@@ -93,11 +93,29 @@ macro pins                1.775           1.861
 
 (after repair, estimated)
 
+The final database of ``clock_taps_3`` (setup +0.18 ns, hold +0.15 ns slow and
++0.03 ns fast in the flow's own tables) gave:
+
+.. code-block:: text
+
+   clock_report: earliest 1.765 ns at u_mem_hist.gen_256.u_sram/A_CLK
+   clock_report: latest   2.214 ns at u_mem_frame1_odd.b_dout[17]_reg/CLK
+   clock_report: west band      1669     1.979     2.175     0.196
+   clock_report: north band     2739     2.003     2.213     0.210
+   clock_report: south band     1093     2.027     2.214     0.187
+   clock_report: macro pins       12     1.765     1.901     0.136
+   clock_report: insertion_delay_ns 2.214 limit 2.7
+   clock_report: skew_ns 0.448 limit 0.6
+   clock_report: PASS
+
+Its hand-off views are the ones committed in ``views/`` before the clean rebuild.
+
 Not done
 --------
 
 Clock nets are routed in the same detailed routing pass as the signals, not before
 them, and they are not held fixed through the routed repair: in ``clock_taps`` the
 repair's routing left five clock nets open where it had taken the double-width rule
-off, and the ECO stage found and rerouted them (``flow/spef_opens.py``). No
+off, and two in ``clock_taps_3``; the ECO stage found and rerouted them
+(``flow/spef_opens.py``). No
 latency balancing on the routed database was needed.

@@ -8,8 +8,8 @@ with six two-port SRAM macros inside. It runs almost entirely on ``clk_smp``
 in your chip. The behaviour at the ports and the registers is given in the
 Pointer-AGC interface description.
 
-The views of record come from commit ``COMMIT_OF_RECORD`` and were signed off
-in run ``RUN_OF_RECORD``.
+The views of record come from commit ``906b71a`` and were rebuilt and signed
+off in run ``release_1_0`` (``runs/17_release.rst``).
 
 
 Views
@@ -136,24 +136,25 @@ its skew to 0.6 ns at the slow corner, so that you can balance the front end's
 sample timing against it. Use the figures below, or the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the Liberty models, in your own balancing.
 
-==========================================  =======  ===============================  =========================
-``clk_smp`` at the slow corner              Limit    Run ``RUN_OF_RECORD``            Run ``clean_signoff_3``
-==========================================  =======  ===============================  =========================
-Insertion delay, latest register            2.7 ns   ``CLK_SMP_INSERTION_OF_RECORD``  2.646 ns
-Skew, own clock report                      0.6 ns   ``CLK_SMP_SKEW_OF_RECORD``       0.815 ns
-Mean arrival at the registers (sign-off)             ``CLK_SMP_MEAN_OF_RECORD``       1.953 ns
-==========================================  =======  ===============================  =========================
+==========================================  =======  ===========================
+``clk_smp`` at the slow corner              Limit    Run ``release_1_0``
+==========================================  =======  ===========================
+Insertion delay, latest register            2.7 ns   2.214 ns
+Skew, own clock report                      0.6 ns   0.448 ns
+Mean arrival at the registers (sign-off)             1.981 ns
+==========================================  =======  ===========================
 
-In run ``clean_signoff_3`` the mean arrival was 1.289 ns at the typical corner
-and 0.912 ns at the fast corner. The skew of that run misses the limit, and the
-miss stands in the pending list of the sign-off configuration.
+The mean arrival was 1.290 ns at the typical corner and 0.901 ns at the fast
+corner. The skew counts every register and the 12 macro clock pins. The macros
+are clocked on purpose ahead of the registers (the 256x32 macros by about
+0.25 ns, the 512x32 by 0.25 ns against its own capture registers), so the
+registers alone spread over 0.235 ns (1.979 to 2.214 ns).
 
 ``clk_cfg`` runs at up to 40 MHz and has no phase or frequency relation to
 ``clk_smp``. Do not balance the two clocks against each other. Every
 crossing goes through the block's own synchronizers and held registers, and
 the block's constraints bound each crossing to one sample period. The mean
-``clk_cfg`` arrival at the slow corner was 0.874 ns in run
-``clean_signoff_3``. In scan shift both clocks run at 25 MHz.
+``clk_cfg`` arrival at the slow corner was 0.883 ns in run ``release_1_0``. In scan shift both clocks run at 25 MHz.
 
 ``rst_smp_n`` and ``rst_cfg_n`` are active low. You may assert each one at any
 time, without a clock. The block releases each through a two-flop
@@ -222,19 +223,19 @@ drop add, so your grid may drop at most 3% less the block's own figure at the
 block's TopMetal1 stripes. The block's sign-off took its stripes as ideal
 supplies.
 
-=====================================  =====  ==========================  ============================
-Figure                                 Limit  Run ``RUN_OF_RECORD``       Run ``clean_signoff_3``
-=====================================  =====  ==========================  ============================
-Static IR drop, ``VDD``, estimate      3%     ``IR_VDD_OF_RECORD``        0.138% (1.66 mV)
-Static IR drop, ``VSS``, estimate      3%     ``IR_VSS_OF_RECORD``        0.098% (1.17 mV)
-Left to your grid, ``VDD``             3%     ``IR_SHARE_OF_RECORD``      2.86%
-Workload power, typical, estimate             ``POWER_OF_RECORD``         58.9 mW (SRAMs 9.5 mW,
-                                                                          clock tree 20.6 mW)
-=====================================  =====  ==========================  ============================
+=====================================  =====  ===============================
+Figure                                 Limit  Run ``release_1_0``
+=====================================  =====  ===============================
+Static IR drop, ``VDD``, estimate      3%     0.087% (1.04 mV)
+Static IR drop, ``VSS``, estimate      3%     0.098% (1.17 mV)
+Left to your grid, each rail           3%     2.90%
+Workload power, typical, estimate             60.6 mW (SRAMs 9.5 mW, clock
+                                              tree 22.5 mW)
+=====================================  =====  ===============================
 
 The power comes from the testbench's workload run (sustained full-rate
 samples, four frames a dwell, clip bursts) at the typical corner, and is about
-49 mA at 1.2 V.
+50 mA at 1.2 V.
 
 
 Test
@@ -246,7 +247,7 @@ in shift. Chains 0 to 6 hold ``clk_smp`` flops and chain 7 the ``clk_cfg``
 flops. No chain mixes the two clocks.
 
 =======  ===============  ================  ========  ============================
-Chain    Input            Output            Clock     Length in ``clean_signoff_3``
+Chain    Input            Output            Clock     Length in ``release_1_0``
 =======  ===============  ================  ========  ============================
 0 to 5   ``scan_in[i]``   ``scan_out[i]``   clk_smp   786 flops each
 6        ``scan_in[6]``   ``scan_out[6]``   clk_smp   785 flops

@@ -344,7 +344,9 @@ modules and 20 in control logic, and three of them survived. Two change no
 port, which the proofs below show. The third changes one ``STATUS`` bit in a
 single cycle, which the interface description fixes and the ``bist`` run
 checks. A mutant check of sign-off (``--only mutants``) with this bench on the
-same RTL catches 94 in the ``bist`` run, and 28 and 100 still survive.
+same RTL catches 94 in the ``bist`` run, and 28 and 100 still survive. The
+release run ``release_1_0`` caught 29 of 30 mutants and 19 of 20 control
+mutants, with 28 and 100 as its survivors.
 
 ========  ====================================  =================================  ===============================
 Survivor  Place                                 Mutation                           Verdict

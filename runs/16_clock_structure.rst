@@ -65,17 +65,16 @@ rounding of the delay buffers it came to 0.345 ns and made most of the skew. The
 Results
 -------
 
-========================  ==============  ==============  ==============  ==============
-Stage                     ``clock_taps``                  ``clock_taps_3``
-------------------------  ------------------------------  ------------------------------
-                          insertion (ns)  skew (ns)       insertion (ns)  skew (ns)
-========================  ==============  ==============  ==============  ==============
-tree estimate             2.340           0.350           2.155           0.371
-after repair              2.336           0.340           2.150           0.375
-global route              2.377           0.375           2.181           0.421
-detailed route            2.389           0.381           2.205      0.433
-final, extracted          2.379           0.385           2.214       0.448
-========================  ==============  ==============  ==============  ==============
+========================  ==================  ==================  ==================  ==================
+Stage                     insertion (ns),     skew (ns),          insertion (ns),     skew (ns),
+                          ``clock_taps``      ``clock_taps``      ``clock_taps_3``    ``clock_taps_3``
+========================  ==================  ==================  ==================  ==================
+tree estimate             2.340               0.350               2.155               0.371
+after repair              2.336               0.340               2.150               0.375
+global route              2.377               0.375               2.181               0.421
+detailed route            2.389               0.381               2.205               0.433
+final, extracted          2.379               0.385               2.214               0.448
+========================  ==================  ==================  ==================  ==================
 
 Routing added 0.045 ns to the spread of ``clock_taps`` and 0.073 ns to that of
 ``clock_taps_3``, from the repair to the final database. The registers of ``clock_taps_3`` spread over 0.19 ns after repair; the

@@ -42,5 +42,6 @@ clean_signoff_2,2026-12-21,916224a,signoff,,,,0,,1405897,make signoff with the c
 cts_far_on_leaf,2026-12-21,358418b+cts,4_1_cts,,,,,,,experiment: buffers for far sinks driven from the leaf net instead of its parent: own clock report at the clock-tree estimate 0.532 ns skew and 2.477 ns insertion against 0.628 and 2.445 for the parent form of clean_signoff_2; not routed
 clean_signoff_3,2026-12-21,bc2ff67,signoff,0.407,0.000,0.066,0,0,1406257,make signoff with the routed ECO stage (build of clean_signoff_2 reused to the routed repair): SIGNOFF PASS with 29 checks; 3 open clock nets rerouted and 15 buffers on 6 nets; clock-pin slew 37.5 ps; sign-off clock latency 1.953 ns and skew 0.774 ns; own clock report 2.646 ns insertion and 0.815 ns skew (skew missed); IR 0.14%; 58.9 mW
 clock_taps,2026-12-21,cf0d6a3,6_final,0.170,0.000,0.050,0,0,1408559,clock tree from the floorplan (gate clones by register cluster; trunk; level-built upper tree to 16 taps 6 macro taps and 65 gates; 312 delay buffers): own clock report 2.340/0.350 ns insertion/skew at the tree estimate and 2.379/0.385 routed; routed repair left 5 clock nets open and the ECO rerouted them; sign-off 28 passed and LVS failed on one short (net16945 with _17610_) that a KLayout connectivity trace of the GDS window did not find; power 61.5 mW
-clock_taps_2,2026-12-21,bda84d2~,5_1_grt,-0.670,-15.010,0.040,,,1402735,review fixes: no clone under 8 registers; one sg13g2_buf_16 after each gate; 256x32 taps 0.25 ns early; 512x32 0.3 ns ahead of its capture registers: 2.155/0.419 ns at the tree estimate and 2.184/0.455 at global route
+clock_taps_2,2026-12-21,bda84d2+0.3 ns offset,5_1_grt,-0.670,-15.010,0.040,,,1402735,review fixes: no clone under 8 registers; one sg13g2_buf_16 after each gate; 256x32 taps 0.25 ns early; 512x32 0.3 ns ahead of its capture registers: 2.155/0.419 ns at the tree estimate and 2.184/0.455 at global route
 clock_taps_3,2026-12-21,bda84d2,6_final,0.180,0.000,0.030,0,0,1404368,as clock_taps_2 with the 512x32 offset 0.25 ns: 2.155/0.371 ns at the tree estimate 2.181/0.421 at global route and 2.214/0.448 final (own clock report PASS); 145 delay buffers; 2 clock nets reopened by the routed repair and rerouted by the ECO; views committed from it
+release_1_0,2026-12-21,906b71a,signoff,0.311,0.000,0.061,0,0,1404368,make signoff THREADS=8 SIGNOFF_ARGS=--record in a fresh clone with an empty build/ (7379 s): SIGNOFF PASS with 30 checks and every own check passing; own clock report 2.214 ns insertion and 0.448 ns skew; views equal to the committed ones; IR 0.098%; 60.6 mW; 29/30 and 19/20 mutants

@@ -10,44 +10,44 @@ after the sample, and all measurement freezes while the analog gain settles.
 It is hardened as one flat IHP SG13G2 block, `pointer_agc`, with six two-port
 SRAM macros.
 
-![Routed pointer_agc, 1,962 x 1,240 um](runs/routed.png)
+![Routed pointer_agc of release 1.0, 1,962 x 1,240 um](runs/routed.png)
 
-**Sign-off status:** the `signoff` command gives `SIGNOFF PASS pointer_agc: 29
-passed` on the layout of run `clean_signoff_3`. One target of the specification,
-which the command does not judge, is still missed: the own clock report reads
-0.815 ns of `clk_smp` skew against 0.6 ns (sign-off's own skew figure is
-0.774 ns). It stands in `signoff/pending`, and the block is not finished until it
-is met.
+**Sign-off status:** release 1.0 is signed off. One `make signoff` in a fresh
+clone of commit `906b71a` with an empty `build/` gave `SIGNOFF PASS pointer_agc:
+30 passed` with every own check passing (run `release_1_0`,
+`runs/17_release.rst`). The run of the release bars (`signoff run --release`) on the
+same build had not finished at this commit; `runs/17_release.rst` records it.
 
 ## Targets and results
 
-The layout figures come from run `clean_signoff_3` (`runs/15_clean_signoff_final.rst`):
-`make signoff` in a fresh clone of commit `bc2ff67` (its pending list from `358418b`), with the stage databases of run
-`clean_signoff_2` (commit `916224a`, from the clock tree on) reused up to the routed
-repair. The stages before the clock tree are those of run `clean_signoff_1`, which
-built everything from an empty `build/` (`runs/14_clean_signoff.rst`). The RTL is that
+Every figure below comes from run `release_1_0` (`runs/17_release.rst`): one
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` in a fresh clone of commit
+`906b71a` with an empty `build/`, every stage built in that run. The RTL is that
 of commit `da41da8`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sample clock, setup, slow corner, 5% OCV | 8.138 ns | +0.407 ns (worst of both modes and all corners) | sign-off `slack` |
-| Hold, every corner and mode | 0 | +0.066 ns | sign-off `slack` |
-| `clk_smp` insertion delay | 2.7 ns | 2.646 ns (own report); sign-off mean arrival 1.953 ns | `flow/clock_report.tcl`, sign-off `clocks` |
-| `clk_smp` skew | 0.6 ns | **0.815 ns, missed** (own report); sign-off 0.774 ns | same |
-| Clock-pin slew, typical | 150 ps | 37.5 ps | sign-off `clocks` |
+| Sample clock, setup, slow corner, 5% OCV | 8.138 ns | +0.311 ns (worst of both modes and all corners) | sign-off `slack` |
+| Hold, every corner and mode | 0 | +0.061 ns (fast corner) | sign-off `slack` |
+| `clk_smp` insertion delay, slow corner | 2.7 ns | 2.214 ns (own report); sign-off mean arrival 1.981 ns | `flow/clock_report.tcl`, sign-off `clocks` |
+| `clk_smp` skew, slow corner | 0.6 ns | 0.448 ns (own report, every register and the 12 macro clock pins) | `flow/clock_report.tcl` |
+| Clock-pin slew, typical | 150 ps | 54.5 ps | sign-off `clocks` |
 | Slew, capacitance, fanout | Liberty, 8 | no miss | sign-off `electrical` |
-| Static IR drop | 3% per rail | 0.14% | sign-off `ir` |
-| DRC, LVS, router | no marker | 0, clean, 0 | sign-off `drc`, `lvs`, `routing` |
+| Static IR drop | 3% per rail | 0.087% VDD, 0.098% VSS | sign-off `ir` |
+| DRC, LVS, router | no marker | 0 markers, clean, 0 | sign-off `drc`, `lvs`, `routing` |
 | Antenna | no violation | 0 nets | sign-off `antenna` |
-| Cells | about 33,000 | 34,375 logic cells, `CHANNELS` = 1 | sign-off `size`, `synth_counts.rst` |
-| FFT frame and bin-power update | 2,900 cycles | 2,617 | bench workload |
-| Fast attack, port to port | 6 cycles | 5 | bench workload |
-| Sine and cosine SFDR | 72 dBc | 74.07 dBc, worst of 28 words | `sine_sfdr.txt` |
-| Starting utilization | 54% | 53.87% (59% routed) | `doc/floorplan.rst` |
+| Die area (goal) | 2,440,000 um2 | 2,432,864 um2 | sign-off `goals` |
+| Cells | about 33,000 | 34,375 logic cells, `CHANNELS` = 1 | sign-off `size`, `runs/synth_counts.rst` |
+| FFT frame and bin-power update | 2,900 cycles | 2,617 | bench `workload` |
+| Fast attack, port to port | 6 cycles | 5 | bench `workload` |
+| Random gain steps inside dwells, bit for bit | model | all twelve runs pass | bench `gain_steps+write_at_start` and the other runs |
+| Sine and cosine SFDR | 72 dBc | 74.07 dBc, worst of 28 words | `runs/sine_sfdr.txt` |
+| Starting utilization | 54% | 53.87% (59.4% routed) | `doc/floorplan.rst` |
 | Aspect ratio, long side east-west | 1.6:1 | 1,943 x 1,217 um core | `doc/floorplan.rst` |
-| Freeze enable and sample bus, per unit | met | worst +1.45 ns setup (channel), +0.14 ns hold (fast) | own `freeze_report`, run `clean_signoff_3` |
-| 512x32 and 256x32 read paths | met | 512x32 +0.61 ns, 256x32 +1.49 ns at least | own `sram_path_report`, run `clean_signoff_3` |
-| Power, workload | | 58.9 mW | sign-off `power` |
+| Freeze enable and sample bus, per unit | met | worst setup +1.44 ns (dwell counter), worst hold +0.12 ns (fast, dwell counter); 107 reached registers, none missing | own `freeze_report` |
+| 512x32 and 256x32 read paths | met | 512x32 +0.74 ns, 256x32 +2.02 ns at least (slow setup) | own `sram_path_report` |
+| Hand-off views equal to the rebuild | equal | 6 of 6 equal | sign-off `rebuilt` |
+| Power, workload, typical | | 60.6 mW (clock tree 22.5 mW) | sign-off `power` |
 
 ## Status
 
@@ -57,70 +57,73 @@ Closed:
 - RTL of every unit at full size, with `CHANNELS` = 1, the count nearest
   33,000 cells. RTL freeze from commit `da41da8`; no RTL change since.
 - Testbench: twelve runs matching the model bit for bit and the gain strobes
-  cycle for cycle. 99.4% of lines and 97.4% of branches, 29 of 30 mutants and
-  18 of 20 control mutants caught.
+  cycle for cycle, among them register writes landed in, before and after a
+  start step (`write_at_start`) and `STATUS` reads landed at the BIST
+  hand-off. 99.4% of lines and 97.4% of branches covered. In
+  the release run 29 of 30 mutants and 19 of 20 control mutants were caught.
+  The two survivors change no port, which `make mutant-proofs` proves
+  (`doc/verification.rst`, Mutants).
 - Flow from RTL to GDS under `make`, each stage rerun when its inputs' content
   changes: synthesis, scan, floorplan, grid, placement, scan stitching, clock
   tree, repair after the tree, global routing with repair, detailed routing,
-  routed repair at sign-off's RC scale (capacitance 1.12 slow, 0.88 fast), a
-  routed ECO stage for open and overloaded nets, fill, GDS.
-- `make signoff` from a fresh clone with an empty `build/` (run
-  `clean_signoff_1`), then twice more with fixes, the last the run of record.
-  In run `clean_signoff_3` every check of the sign-off command that applies
-  passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-  structure, crossings, placement, macros, grid, routing, antenna, power, ir,
-  drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained,
-  exceptions and goals. `runs/signoff.csv` is that run's `--record` output.
-- Own checks in `make signoff`: four-state reset check, scan shift through all
-  eight chains, freeze and sample-bus slack per unit, SRAM read paths, open
-  nets in the final SPEF and the floorplan pass in run `clean_signoff_3`; the
-  clock report passes insertion delay and fails skew (Open). Each check was
-  seen to fail on a bad input (the open-net check on the SPEF of run
-  `clean_signoff_2`).
-- CI (`.ci/run`), 10.5 minutes from a fresh clone with an empty HOME.
+  routed repair at sign-off's RC scale, a routed ECO stage for open and
+  overloaded nets, fill, GDS and hand-off views.
+- Clock structure designed from the floorplan (`doc/spec.rst`, Clock;
+  `doc/floorplan.rst`, Clock tree): clock gates cloned by register cluster, a
+  trunk from the pin, an upper tree built level by level to taps and gates,
+  and delay buffers that balance each tap and gate. Its skew went from 0.815 ns
+  (run `clean_signoff_3`) to 0.448 ns (`runs/16_clock_structure.rst`). An
+  independent review of the structure found six faults (DR14 to DR19 in
+  `doc/design_review.rst`), each fixed before the release run.
+- Hand-off views (`make views`): GDS, LEF, Liberty at three corners, each
+  written in a session of its own, netlist, SPEF at both extraction corners and
+  the hand-off SDC. The LEF, the Liberty files and the SDC are committed in
+  `views/` and sign-off shows them equal to the rebuild. The view check
+  (`flow/check_views.py`) passes.
+- Own checks in `make signoff`, each seen to fail once on a bad input:
+  four-state reset check, scan shift through all eight chains, clock report,
+  freeze and sample-bus slack per unit with a netlist count of the registers
+  the freeze reaches, SRAM read paths, open nets in the final SPEF, the
+  floorplan, and the view check. All passed in run `release_1_0`.
+- CI (`.ci/run`) from a fresh clone with an empty HOME: passed on commit `feca6db` (flow and bench as released); a run on the commit of this README follows.
 
 Open:
-- `clk_smp` skew in the own clock report: 0.815 ns against 0.6 ns (insertion
-  2.646 ns, within 2.7). It counts late arrivals with the 5% derate at the slow
-  corner, over every sink and the 12 macro clock pins. The buffers that the
-  tree script adds for sinks over 150 um from their leaf buffer hang on the
-  parent nets; they cured the 374 ps clock-pin slew of the first run, but make
-  some gated subtrees early (`u_decision.u_search` from 1.831 ns) and others
-  late (`u_wideband.clip_level` at 2.646 ns). Driving them from the leaf net
-  instead gave 0.532 ns against 0.628 ns at the tree's estimate (run
-  `cts_far_on_leaf`, not routed). Routing adds about 0.2 ns to the estimate's
-  spread. Attempts so far: tree without the far-sink buffers (slew miss), with
-  them on the parent nets, without and with the double-width clock rule.
-- The plan's scripted clock trunk was not built; the tree is the tree
-  builder's, shaped by script (`doc/spec.rst`, Clock).
-- The routed repair takes the clock rule off the nets between clock buffers
-  before it routes again, because the router's repair pass reworks nets on the
-  rule and left them open (runs 12, 13, `clean_signoff_2`); the ECO stage then
-  finds and reroutes any net left open. Runs `clean_signoff_2` and `_3` reused
-  the stage databases of the run before them; only `clean_signoff_1` built
-  from an empty `build/`.
-- `flow/route_repair.tcl` holds its own copy of the buffering procedure of
-  `flow/buffer_loaded_nets.tcl`, which built the database of record; it moves
-  there when that stage next changes.
-- Three surviving mutants, each with its reason in `doc/verification.rst`.
+- Clock nets are routed in the same detailed routing pass as the signals and
+  are not held fixed through the routed repair. In the release run the
+  repair's routing left two clock nets open where it had taken the
+  double-width rule off, and the ECO stage found them in the extracted SPEF
+  and routed them again (`runs/17_release.rst`). The flow relies on that
+  stage and on the own open-net check.
+- In the trial run `clock_taps` sign-off's LVS found one short that neither
+  the router nor a KLayout connectivity trace of the GDS found. The cause is
+  not known. The trial `clock_taps_3` and the release run passed LVS.
+- The Liberty models hold `scan_mode` at 0, so they carry no arc on it and do
+  not describe the reset bypass of scan mode, and there are no shift-mode
+  models. The view check's test of the Liberty arcs against the port budgets
+  is a loose bound.
+- The freeze report counts a clock gate that the freeze reaches, not the
+  registers behind it.
+- Mutant survivors 28 and 100 of the sign-off mutant check remain. Each is
+  proved to change no port by `make mutant-proofs`, which is not part of CI.
 
 ## Using the repository
 
 You need the tools of the `chip` machine: OpenROAD, Yosys (with
-`read_slang`), Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, the IHP
-SG13G2 kit in `$PDK_ROOT`, and the `signoff` command, which is the project's
-sign-off tool. `.ci/run` installs what is missing.
+`read_slang`), Verilator, Icarus Verilog, KLayout, SymbiYosys, Python 3 with
+NumPy, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` command, which is
+the project's sign-off tool. `.ci/run` installs what is missing.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through global placement with its checks, and the early sign-off |
 | `make bench` | every testbench run in Verilator |
 | `make xcheck` | the four-state reset check in Icarus (`make xcheck-fault` shows it failing) |
+| `make mutant-proofs` | the equivalence proofs of surviving mutants 28 and 100, and the broken variants that must fail |
 | `make model`, `make cases` | sine tables and their SFDR check; the testbench cases |
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement |
 | `make gds` | scan stitching, clock tree, routing, routed repair, routed ECO, fill and GDS |
-| `make views` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
-| `make signoff` | the GDS, the own checks and the full sign-off run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make views` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC, and the view check; `make views-update` copies the committed ones into `views/` |
+| `make signoff` | the GDS, the views, the own checks and the full sign-off run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 
 `build/` holds every output and is not committed. Set `THREADS` to pin the
 thread count (default 8); runs repeat exactly only at a fixed count.
@@ -129,9 +132,9 @@ thread count (default 8); runs repeat exactly only at a fixed count.
 
 - `doc/spec.rst`: the specification and plan
 - `doc/interface.rst`: ports, registers, report words, where requests meet
-- `doc/floorplan.rst`: core size, macro rows, pins and grid, derived
+- `doc/floorplan.rst`: core size, macro rows, pins, clock tree and grid, derived
 - `doc/integration.rst`: views and what the block expects of the chip
 - `doc/design_review.rst`: review findings and what covers them
-- `doc/verification.rst`: the testbench runs
+- `doc/verification.rst`: the testbench runs, mutants and their proofs
 - `doc/model.rst`: the reference model
 - `runs/`: run table (`runs.csv`), run records and layout pictures

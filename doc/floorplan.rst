@@ -103,7 +103,8 @@ From the centre, two buffers at (564, 706) and (1,460, 703) um each drive 8 of
 the 16 first-level buffers, each of which drives 5 taps or gates. Every tap and
 gate is thus 7 buffers from the clock pin, not counting its delay buffers. The
 figures below are those of run ``clock_taps_3`` at the tree stage, with
-estimated wires, at the slow corner with the 5% late derate.
+estimated wires, at the slow corner with the 5% late derate. The release run
+``release_1_0`` built the same tree, with the same figures.
 
 ==============================  =====================================
 Point of the upper tree         Estimated arrival at its output

@@ -125,7 +125,22 @@ of 2,440,000. ``runs/signoff.csv`` is its ``--record`` output.
 The release bars on the same build, ``signoff run signoff/pointer_agc.toml --release
 -j 14``, in the same checkout after the run:
 
-(running at this commit)
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   PASS  slack        39 of 39 items passed, 131 s
+   PASS  lvs          11 of 11 items passed, 808 s
+   PASS  drc          3 of 3 items passed, 889 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pointer_agc: 31 passed; not applicable: frozen, levels, faults
+
+It took 897 s at 14 threads, and its figures equal those of the run of record, so the
+record check passed against ``runs/signoff.csv``. Nothing stands in
+``signoff/pending``.
+
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed on commit ``2b0b5d4``, the
+first commit after the release commit, in 617 s.
 
 Violations by class
 -------------------

@@ -15,15 +15,18 @@ SRAM macros.
 **Sign-off status:** release 1.0 is signed off. One `make signoff` in a fresh
 clone of commit `906b71a` with an empty `build/` gave `SIGNOFF PASS pointer_agc:
 30 passed` with every own check passing (run `release_1_0`,
-`runs/17_release.rst`). The run of the release bars (`signoff run --release`) on the
-same build had not finished at this commit; `runs/17_release.rst` records it.
+`runs/17_release.rst`). The release bars (`signoff run --release`) on the same
+build gave `SIGNOFF PASS pointer_agc: 31 passed`, with nothing pending. Commits
+after `906b71a` change only documents and run records.
 
 ## Targets and results
 
-Every figure below comes from run `release_1_0` (`runs/17_release.rst`): one
-`make signoff THREADS=8 SIGNOFF_ARGS=--record` in a fresh clone of commit
-`906b71a` with an empty `build/`, every stage built in that run. The RTL is that
-of commit `da41da8`.
+The sign-off, bench and own-report figures below come from run `release_1_0`
+(`runs/17_release.rst`): one `make signoff THREADS=8 SIGNOFF_ARGS=--record` in
+a fresh clone of commit `906b71a` with an empty `build/`, every stage built in
+that run. The sine SFDR comes from `make model` (`runs/sine_sfdr.txt`), and the
+starting utilization and the outline from `doc/floorplan.rst`, which the
+floorplan script computes on every run. The RTL is that of commit `da41da8`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -85,7 +88,8 @@ Closed:
   freeze and sample-bus slack per unit with a netlist count of the registers
   the freeze reaches, SRAM read paths, open nets in the final SPEF, the
   floorplan, and the view check. All passed in run `release_1_0`.
-- CI (`.ci/run`) from a fresh clone with an empty HOME: passed on commit `feca6db` (flow and bench as released); a run on the commit of this README follows.
+- CI (`.ci/run`) from a fresh clone with an empty HOME: passed on commit
+  `2b0b5d4` in 617 s.
 
 Open:
 - Clock nets are routed in the same detailed routing pass as the signals and

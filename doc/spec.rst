@@ -392,6 +392,32 @@ the CIC state and decimation counters, the histogram updates, the FFT capture
 and the dwell's sample counter. The NCO phase keeps running. A dwell thus
 stretches by the settle count of each step inside it.
 
+The registers that hold this state are listed below by unit. A name is the
+register's path in the netlist below the unit's instance, without the bit index
+and the ``_reg`` suffix that synthesis adds. ``*`` stands for any part of one
+name and ``c`` for the channel number. The freeze report
+(``flow/freeze_report.tcl``) reads this table and fails when the freeze does not
+stop one of these registers (Verification, Freeze coverage).
+
+=======================  ============================  =============================================
+Unit                     Instance                      Registers
+=======================  ============================  =============================================
+Wideband detector        ``u_wideband``                ``power_sum``, ``clip_count``
+Narrowband channel       ``gen_channel[c].u_channel``  ``u_cic.integrator_*``, ``u_cic.sample_*``,
+                                                       ``u_cic.comb_low``, ``u_cic.comb_high``,
+                                                       ``u_cic.comb_borrow``, ``u_cic.comb_fresh``,
+                                                       ``u_cic.ring_*``, ``u_cic.out_i``,
+                                                       ``u_cic.out_q``, ``u_power.square_held``,
+                                                       ``u_power.power_sum``
+Magnitude histogram      ``u_histogram``               ``abs_*``, ``bin``, ``bin_valid``, ``read_*``,
+                                                       ``flight*``, ``write*``
+FFT capture              ``u_fft.u_capture``           ``capture_*``, ``write_*``, ``frame_*``
+Dwell schedule           ``u_decision.u_schedule``     ``sample_count``, ``capturing``,
+                                                       ``capture_count``, ``frames_begun``,
+                                                       ``frame_start``, ``next_start``,
+                                                       ``frame_buffer``, ``frame_first``
+=======================  ============================  =============================================
+
 
 Slow gain loop and blocker search
 ---------------------------------

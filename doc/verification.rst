@@ -466,6 +466,65 @@ line 39 of ``rtl/agc_blocker_search.sv`` edited    fail    no mutant copy, line 
                                                            other text
 =================================================  ======  ==========================================
 
+Freeze coverage
+---------------
+
+The bench shows at the ports that measurement stops during a freeze. The
+freeze report (``flow/freeze_report.tcl``) shows it in the routed netlist, for
+every register that the specification lists as measurement state (Pointer-AGC
+specification, Fast attack, settle and freeze). You run it, together with the
+clock report and the SRAM read-path report, with::
+
+    make reports-final
+
+It reads the final database with the extracted parasitics of both corners,
+and ``make signoff`` runs it there. ``make reports-cts`` runs it on the
+database after the clock tree, with estimated parasitics.
+
+The report reads the table of measurement state from the specification and
+walks the netlist forward from the freeze registers (``measure``, ``freeze`` and
+the dwell schedule's ``cap_valid``) through logic to register and clock gate
+inputs:
+
+* A register whose data input the walk reaches is frozen directly. The scan
+  inputs (``SCD`` and ``SCE``) are skipped, because the scan chain runs through
+  every flop.
+* A clock gate whose enable the walk reaches is frozen, and so is every clone
+  of it, since the clones share the enable. Each register whose clock pin the
+  gate's output reaches through clock buffers and inverters is frozen through
+  the gate. Anything else on a gated clock stops the report.
+* Inside a unit the measure enable travels with its sample as a registered
+  valid flag (``sample_measured``, ``comb_phase``, ``square_valid``). The walk
+  therefore goes on from each register that it freezes directly, but only
+  inside that register's unit, and never from a register that holds
+  measurement state or sits behind a frozen gate. Otherwise a frozen
+  integrator bit would count as freezing the next bit through its carry.
+
+The report fails when a listed register is neither frozen directly nor behind
+a frozen gate, when a pattern of the table matches no register, or when the
+table is missing or cannot be read. It also gives, per unit, the worst slack of
+any path into the frozen gates' enables and into the directly frozen registers
+(slow setup, fast hold), and the worst slack of the freeze enable and the
+sample bus at both corners. A negative slack, or a frozen pin without a timed
+path, fails the report too. On the release database (run ``release_1_0``) it
+counted these registers:
+
+=================  =====  ======  =====  ================  =======
+Unit               Gates  Direct  Gated  Listed registers  Missing
+=================  =====  ======  =====  ================  =======
+``wideband``       2      0       64     64                0
+``channel_0``      9      1       796    797               0
+``histogram``      2      0       188    188               0
+``fft_capture``    3      1       39     40                0
+``dwell_counter``  2      0       87     87                0
+=================  =====  ======  =====  ================  =======
+
+A register behind a frozen gate counts as gated even where its data logic
+also takes the freeze, as in the dwell schedule. With the enable of one copy
+of the wideband sum gate tied high in a scratch copy of this database, the
+report failed with 24 bits of ``power_sum`` not frozen. The slack figures and
+that run are in the run record "Freeze coverage of the gated registers".
+
 Limits of the bench
 -------------------
 
@@ -486,3 +545,6 @@ Limits of the bench
 * A clock gate that is held open outside its unit's work, such as the
   blocker search's gate, changes no port, so the bench cannot test it. For the
   blocker search's gate ``make mutant-proofs`` proves this (see `Mutants`_).
+* The freeze report is structural. A register counts as frozen directly when
+  any of its data logic depends on the freeze, whatever that logic does with
+  it. That the freeze actually holds the value is shown by the bench only.

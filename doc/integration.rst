@@ -16,7 +16,7 @@ Views
 -----
 
 ``make views`` writes every view from the final database into
-``build/flow/views/`` and then checks them. The LEF, the three Liberty files
+``build/flow/views/`` and then checks them. The LEF, the six Liberty files
 and the two SDC files are also kept in ``views/``. Sign-off compares those
 copies with the rebuild, so a stale copy fails the sign-off run. After a run
 of record, ``make views-update`` copies the rebuilt ones into ``views/``.
@@ -26,26 +26,38 @@ File                                Kept in         Content
 ==================================  ==============  ==========================================
 ``pointer_agc.lef``                 ``views/``      abstract with pins, supply stripes and
                                                     obstructions
-``pointer_agc_slow.lib``            ``views/``      timing model at 1.08 V, 125 C
-``pointer_agc_typ.lib``             ``views/``      timing model at 1.20 V, 25 C
-``pointer_agc_fast.lib``            ``views/``      timing model at 1.32 V, -40 C
+``pointer_agc_slow.lib``            ``views/``      functional timing model at 1.08 V, 125 C
+``pointer_agc_typ.lib``             ``views/``      functional timing model at 1.20 V, 25 C
+``pointer_agc_fast.lib``            ``views/``      functional timing model at 1.32 V, -40 C
+``pointer_agc_shift_slow.lib``      ``views/``      scan-mode timing model at 1.08 V, 125 C
+``pointer_agc_shift_typ.lib``       ``views/``      scan-mode timing model at 1.20 V, 25 C
+``pointer_agc_shift_fast.lib``      ``views/``      scan-mode timing model at 1.32 V, -40 C
 ``pointer_agc_func.sdc``            ``views/``      the block's functional constraints
 ``pointer_agc_shift.sdc``           ``views/``      the block's scan shift constraints
 ``pointer_agc.gds``                 build only      layout, cells and SRAM macros included
 ``pointer_agc.v``                   build only      final netlist, scan chains stitched
 ``pointer_agc_slow.spef``,          build only      extracted parasitics, capacitance scaled
 ``pointer_agc_fast.spef``                           by 1.12 (slow) and 0.88 (fast)
+``pointer_agc_*.ports``             build only      worst slack of each port in the session
+                                                    that wrote the model of the same name
 ==================================  ==============  ==========================================
 
-Each Liberty model is written in an OpenROAD session that loads only its own
-corner, with the final parasitics and the functional constraints. The inputs
-have an ideal drive and the outputs no load, so that your own drivers and
-loads apply and no driving cell is counted twice. ``scan_en`` is left free
-while the model is written, so the models also carry the setup and hold of
-``scan_in`` and ``scan_en``. ``scan_mode`` is held at 0, so the models have
-no arc on ``scan_mode`` and do not describe the reset bypass of scan mode. The
-twelve notch word bits that tie cells drive (bits 2 to 0 of each word) have
-no arc either.
+Use the functional models whenever ``scan_mode`` is 0, which covers every
+mission mode. Use the shift models for scan test, in shift and in capture,
+with your test-mode constraints. Each model is written in an OpenROAD session
+that loads only its own corner, with the final parasitics and the constraints
+of its mode (functional, or scan shift with ``scan_mode`` at 1). The driving
+cell and the load that those constraints put on the block edge are left out,
+so your own drivers and loads apply and every arc counts from an ideal clock
+edge at the block's clock pin. ``scan_en`` is left free in both modes, so
+every model carries the setup and hold of ``scan_en`` and ``scan_in``. The
+twelve notch word bits that tie cells drive (bits 2 to 0 of each word) have no
+arc.
+
+The two kinds of model differ only in the arcs of the resets, as described
+under Test. Each model's library comment gives the mean register arrival of
+each clock at its corner, counted from the same ideal edge. The port budgets
+count from that arrival.
 
 The block's own constraints count its port budgets from the register whose
 clock arrives nearest the mean of all registers. In the SDC files of
@@ -63,11 +75,22 @@ not hold:
 * The LEF outline equals the die of the final DEF.
 * Each Liberty model has every port, with setup and hold arcs on every
   budgeted input and a clock-to-output arc on every budgeted output, both
-  against the clock of the port's budget. The resets need no hold arc, and a
-  port that the functional constraints hold constant or a tie cell drives
+  against the clock of the port's budget in the model's mode. The resets need
+  no hold arc, and a port that the mode holds constant or a tie cell drives
   needs no arc.
-* Each arc fits its budget: input setup plus input delay plus the least clock
-  insertion is within the period, and likewise for hold and for the outputs.
+* Each model gives the mean register arrival of both clocks, and each lies
+  within that clock's clock tree path arcs.
+* Each arc meets its budget by the relations under Port budgets, to within
+  their tolerance. Ports that the mode holds constant and the resets, which
+  the constraints bound by a maximum delay instead, are left out.
+* The slack of each of those relations lies within its tolerance of the
+  port's slack in the session that wrote the model. The ``.ports`` file
+  beside the model has a line for every such relation, and every line in it
+  belongs to an arc of the model.
+* Each shift model has the setup and hold of every ``scan_in`` bit and the
+  clock-to-output of every ``scan_out`` bit against its chain's clock and no
+  other, the setup and hold of ``scan_en`` against both clocks, and the
+  release of each reset against its own clock.
 
 
 Placement and pins
@@ -213,6 +236,103 @@ assertion is bounded to one period of their own clock from the pin, 8.138 ns
 for ``rst_smp_n`` and 25 ns for ``rst_cfg_n``, input delays of 4.069 ns and
 12.5 ns included, and they have no hold check.
 
+Budgets in the Liberty models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A model's arcs count from the clock edge at the block's pin, and each one
+already contains the clock insertion delay of the registers behind the port.
+For a register with clock insertion delay L, setup and hold times s and h,
+clock-to-Q delay q and data delay d between it and the pin, OpenROAD's
+``write_timing_model`` forms the arcs over all the registers that a port
+reaches:
+
+* the setup arc S, the largest d - L + s, with the latest data delay
+* the hold arc H, the largest L - d + h, with the earliest data delay
+* the clock-to-output arc A, the largest L + q + d, as a table over the load
+  on the pin
+
+The budgets count from the mean register arrival M in the model's library
+comment, which lies between the model's ``min_clock_tree_path`` and
+``max_clock_tree_path`` (the macros, clocked early, set the minimum). With T
+the period of the port's clock and U the setup or hold uncertainty of the
+mode, the model meets the budgets D_max and D_min when:
+
+.. code-block:: text
+
+   M + D_max + S    <=  T - U_setup        input, setup
+   H                <=  M + D_min - U_hold  input, hold
+   A(10 fF) + D_max <=  T - U_setup + M    output
+
+The difference between the two sides is the port's slack in the model. The
+model has no derates and no driving cell, so for an input it lies above the
+slack that sign-off finds. For an output it can lie slightly below, because
+the model's lumped load table overstates the delay into a resistive port net.
+The view check therefore holds the input relations to 0 and the output
+relation to -0.03 ns. Ports that a mode holds constant were never timed
+against that mode's budget and are left out, and so are the resets, whose
+budget gives way to the maximum delay above.
+
+These bounds catch only an arc that an error takes past its budget. The view
+check also compares each arc with the block's own timing of its port in the
+session that wrote the model. After writing the model, that session times
+every port with OpenROAD in the model's conditions: the mode's constraints
+with ``scan_en`` free, no derates, an ideal edge at every input and the
+constraints' 10 fF on every output. It writes the worst slack of each port
+against each clock into the ``.ports`` file beside the model. The slack of
+each relation above must lie within the tolerance below of the slack in that
+file, so an arc that is wrong in either direction fails. The differences come
+from the six models written from the final database of run ``release_1_0``
+(run ``port_timing``), in ns, model less timing. The shift models give the
+same figures as the functional ones.
+
+============  =================  =================  =================  =========
+Check         Slow               Typical            Fast               Tolerance
+============  =================  =================  =================  =========
+Input setup   +0.017 to +0.021   +0.012 to +0.022   +0.009 to +0.015   0.05
+Input hold    +0.018 to +0.024   +0.014 to +0.024   +0.011 to +0.017   0.05
+Output        -0.019 to +0.033   -0.021 to +0.017   -0.014 to +0.008   0.08
+============  =================  =================  =================  =========
+
+The inputs lie above the timing by a fixed amount for each corner and clock,
+because the timing launches an input at the late or early clock arrival of the
+reference register, and the model at the mean arrival. The outputs lie on both
+sides, because the model adds the load to the output buffer as a lumped
+capacitance, while the timing sees it through the resistance of the port net.
+An arc that is 0.2 ns off leaves its difference at least 0.167 ns from zero,
+more than twice either tolerance.
+
+The models give the latest clock-to-output only. Your hold check at a register
+that a block output feeds must therefore rest on the output budgets' minimum
+of 0, and not on the model's arc.
+
+The fast models give the hold that each input needs at the block's pin after
+the clock edge there. A budget minimum of 0 leaves M - U_hold - H of it to
+your own path. The figures below come from the fast functional model of run
+``shift_views``, written from the final database of run ``release_1_0``. The
+shift models give the same holds.
+
+============================  ========  ==============  ===================
+Inputs                        Clock     Hold at pin     Left by the budget
+============================  ========  ==============  ===================
+``smp_data``                  clk_smp   0.654 ns        0.178 ns
+``smp_valid``                 clk_smp   0.608 ns        0.224 ns
+``rpt_ready``                 clk_smp   0.472 ns        0.359 ns
+``bist_start``                clk_smp   0.643 ns        0.189 ns
+``scan_in`` bits 0 to 6       clk_smp   0.653 ns        0.179 ns
+``scan_en``                   clk_smp   0.607 ns        0.224 ns
+``reg_req``                   clk_cfg   0.130 ns        0.192 ns
+``reg_write``                 clk_cfg   0.014 ns        0.308 ns
+``reg_addr``                  clk_cfg   -0.019 ns       0.341 ns
+``reg_wdata``                 clk_cfg   0.012 ns        0.311 ns
+``scan_in[7]``                clk_cfg   -0.012 ns       0.334 ns
+``scan_en``                   clk_cfg   -0.291 ns       0.613 ns
+============================  ========  ==============  ===================
+
+The mean register arrival M of that model is 0.8815 ns for ``clk_smp`` and
+0.3722 ns for ``clk_cfg``. It lies below sign-off's figures under Clocks and
+resets because sign-off counts the ``sg13g2_buf_4`` that drives the clock pin
+in the block's constraints.
+
 
 Power
 -----
@@ -242,9 +362,22 @@ Test
 ----
 
 Scan runs with ``scan_mode`` at 1 for the whole test and ``scan_en`` at 1
-while shifting, with both clocks at 25 MHz. ``scan_en`` opens every clock gate
-in shift. Chains 0 to 6 hold ``clk_smp`` flops and chain 7 the ``clk_cfg``
-flops. No chain mixes the two clocks.
+while shifting, with both clocks at 25 MHz. Chains 0 to 6 hold ``clk_smp``
+flops and chain 7 the ``clk_cfg`` flops. No chain mixes the two clocks. The
+two test pins act as follows:
+
+=============  =====  =========================================================
+Pin            Value  Effect
+=============  =====  =========================================================
+``scan_mode``  0      each reset pin reaches only the two flops of its
+                      synchronizer, which pass the release on two edges later
+``scan_mode``  1      the synchronizers are bypassed, and each reset pin
+                      drives the reset of every flop of its clock directly
+``scan_en``    0      the flops take their functional inputs, and every clock
+                      gate follows its functional enable
+``scan_en``    1      the flops take their scan inputs, and every clock gate
+                      is held open by its test enable
+=============  =====  =========================================================
 
 =======  ===============  ================  ========  ============================
 Chain    Input            Output            Clock     Length in ``release_1_0``
@@ -258,9 +391,31 @@ The chains are stitched by location, so their lengths can change between
 layouts. ``make scan-sim`` prints the lengths of the final netlist and shifts a
 pattern through every chain. Only shift is a sign-off mode. Capture runs the
 functional paths, which were signed off at 122.88 MHz with ``scan_mode`` at 0.
-With ``scan_mode`` at 1 the reset pins reach the flops directly, so hold both
-resets high during capture. Hold ``scan_en`` and ``scan_mode`` at 0 in
-functional operation.
+Hold ``scan_en`` and ``scan_mode`` at 0 in functional operation.
+
+Time the test modes with the shift models. They hold ``scan_mode`` at 1 and
+leave ``scan_en`` free, so they serve shift and capture alike. Their reset
+arcs describe the bypass: the release of each reset against its own clock is
+the rise constraint of a ``setup_rising`` arc on the reset pin, because
+``write_timing_model`` writes a recovery check that way. The shift
+constraints drop the hold check of the resets, as the functional ones do, so
+the models have no removal arc, and the block's sign-off does not bound a
+release that comes shortly after a clock edge. Hold both resets high while the
+test clocks run, in shift and in capture. To reset the flops in scan mode,
+assert and release a reset with both clocks stopped, and release it at least
+the time below ahead of the next rising edge of its clock. The figures come
+from the shift models of run ``shift_views``.
+
+=============  ========  ==============  ==============
+Reset          Clock     Release, slow   Release, fast
+=============  ========  ==============  ==============
+``rst_smp_n``  clk_smp   3.554 ns        1.182 ns
+``rst_cfg_n``  clk_cfg   0.319 ns        0.086 ns
+=============  ========  ==============  ==============
+
+``rst_smp_n`` also reaches the register port as data in the ``clk_cfg``
+domain, through a two-flop synchronizer, so every model also has an arc from
+``rst_smp_n`` to ``clk_cfg``.
 
 The memory test runs March C- on all six SRAMs at once. You start it as
 follows:

@@ -52,29 +52,98 @@ switch $view {
         # Each corner is written in a session of its own, because with several corners
         # loaded every timing view takes the slow corner's clock-to-output.
         set corner $::env(VIEW_CORNER)
+        set mode $::env(VIEW_MODE)
         read_final [list $corner]
 
-        # Time with the functional constraints, without the edge drivers and loads, which
-        # the integrator's own replace. An ideal drive replaces the SDC's driving cell,
-        # because a timing model counts a driving cell into every arc.
-        read_sdc $::env(SDC_FUNC)
-        set_drive 0 [all_inputs]
-        set_load 0 [all_outputs]
+        # Read the constraints of the mode without the driving cell and the load of the block
+        # edge, which the integrator's own replace. Cut them from a scratch copy, because
+        # set_drive 0 leaves a driving cell in place and a later set_load is not timed until
+        # the parasitics are read again.
+        set library [expr {$mode eq "func" ? "pointer_agc_$corner" : "pointer_agc_${mode}_$corner"}]
+        set sdc [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
+        set text [file_text $sdc]
+        if {![regexp -line {^set_load ([0-9.]+) \[all_outputs\]$} $text -> load]} {
+            error "views: $sdc sets no load on every output"
+        }
+        set edge {^set_(driving_cell|load) [^\n]*\[all_(inputs|outputs)\]$}
+        if {[regsub -all -line $edge $text {} text] != 2} {
+            error "views: $sdc does not set exactly one driving cell and one load on the block edge"
+        }
+        set scratch $views/$library.sdc.raw
+        set out [open $scratch w]
+        puts -nonewline $out $text
+        close $out
+        read_sdc $scratch
+        file delete $scratch
 
-        # Free scan_en, which the functional constraints hold at 0, so that the model also
-        # carries the setup and hold of scan_in and scan_en. scan_mode stays at 0, so the
-        # reset bypass of shift mode is not in the model.
+        # Measure the mean register arrival that the port budgets count from, with the
+        # ideal clock edge of the model and the case analysis of the mode
+        set means {}
+        foreach clock {clk_smp clk_cfg} {
+            lappend means "$clock [format %.4f [mean_clock_arrival $clock]] ns"
+        }
+        puts "views: $mode $corner mean register arrival [join $means {, }]"
+
+        # Free scan_en, which both modes hold constant, so that the model carries the setup
+        # and hold of scan_en and, in the functional model, of scan_in. scan_mode keeps its
+        # value, so the functional model has no reset bypass and the shift model has it.
         unset_case_analysis [get_ports scan_en]
 
         # Write the model, then end the area line, which the writer leaves without a semicolon
-        set scratch $views/pointer_agc_${corner}.lib.raw
-        write_timing_model -library_name pointer_agc_${corner} $scratch
+        set scratch $views/$library.lib.raw
+        write_timing_model -library_name $library $scratch
         set text [file_text $scratch]
         file delete $scratch
         if {[regsub -line {^(\s*area : [0-9.]+)\s*$} $text {\1;} text] != 1} {
-            error "views: no single area line in the $corner model"
+            error "views: no single area line in the $library model"
         }
-        write_view $views/pointer_agc_${corner}.lib "/* %s */" $text
+
+        # Keep the mean arrivals in the library comment, where the view check reads them
+        set comment "\"mean register arrival [join $means {, }]\";"
+        if {[regsub -line {^(\s*comment\s*: )"";$} $text "\\1$comment" text] != 1} {
+            error "views: no single empty comment line in the $library model"
+        }
+        write_view $views/$library.lib "/* %s */" $text " and $sdc"
+
+        # Time every port in the conditions of the model. write_timing_model leaves out the
+        # derates, and the scratch constraints give an ideal input edge. The outputs get the
+        # constraints' load back, because the view check reads the clock-to-output tables at
+        # that load. Read the parasitics again so that the port nets see the load.
+        set start [clock seconds]
+        unset_timing_derate
+        set_load $load [all_outputs]
+        read_spef $::env(FLOW_DIR)/6_final_$corner.spef
+
+        # Silence the warning that the clocks have no common period, which every path search
+        # repeats. They are asynchronous, and maximum delays bound every crossing.
+        suppress_message STA 1010
+
+        # List every endpoint and keep the worst slack against each clock, because a reset's
+        # recovery check shares its path group with the unclocked ends of its maximum delay
+        set lines {}
+        set endpoints [sta::endpoint_count]
+        foreach {check from delay ports} [list setup -from max [all_inputs -no_clocks] hold -from min [all_inputs -no_clocks] \
+                                          output -to max [all_outputs]] {
+            foreach port $ports {
+                set worst {}
+                foreach end [find_timing_paths $from $port -path_delay $delay -group_path_count $endpoints -endpoint_path_count 1] {
+                    if {[$end target_clk] eq "NULL"} continue
+                    set clock [get_name [$end target_clk]]
+                    set slack [sta::time_sta_ui [$end slack]]
+                    if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} {
+                        dict set worst $clock $slack
+                    }
+                }
+                dict for {clock slack} $worst {
+                    lappend lines [format "%-16s %-6s %-7s %8.4f" [get_full_name $port] $check $clock $slack]
+                }
+            }
+        }
+        puts "views: $mode $corner timed [llength $lines] port checks in [expr {[clock seconds] - $start}] s"
+
+        # Write the slacks beside the model, where the view check sets each arc against them
+        set columns "# port, check, clock and worst slack in ns, without derates, with an ideal input edge and $load pF on each output"
+        write_view $views/$library.ports "# %s" "$columns\n[join [lsort -dictionary $lines] \n]\n" " and $sdc"
     }
     lef {
         read_db $::env(FLOW_DIR)/6_final.odb

@@ -134,6 +134,79 @@ has 145 delay buffers in all. The clock spread at each stage of the same run is
 in ``runs/16_clock_structure.rst``.
 
 
+Clock net rule
+~~~~~~~~~~~~~~
+
+Each net between two clock buffers carries the rule ``clock_double``: 0.40 um
+wide with 0.42 um spacing on Metal4 and Metal5, twice the layers' 0.20 um width
+and 0.21 um spacing. The nets that end at registers and macro clock pins use
+the default rule. ``flow/global_route.tcl`` sets the rule by query (every clock
+net whose loads are all buffers) before the last global route, and the router
+keeps its widths and spacing from then on. The table gives each class of net
+as routed in run ``clock_first``, from ``make clock-wiring``. The trunk row
+includes the two nets of ``clk_cfg`` from its pin to its root buffer's output.
+Capacitance is that of the slow-corner SPEF, coupling included, and the
+coupling column is the part of it to other nets.
+
+==============  ====  =======  ==========  =========  ===========  ===========  ========
+Class           Nets  On rule  Length um   Longest    On Metal4/5  Cap each fF  Coupling
+==============  ====  =======  ==========  =========  ===========  ===========  ========
+Trunk           8     8        2,791       932 um     99%          37.4         0%
+Upper tree      18    15       14,079      2,289 um   99%          94.1         5%
+Gate outputs    60    60       784         73 um      47%          1.8          14%
+Below taps      375   375      65,932      646 um     93%          21.7         3%
+Leaves          1349  0        132,759     771 um     13%          15.1         32%
+==============  ====  =======  ==========  =========  ===========  ===========  ========
+
+The platform gives Metal4 0.63 ohm and 0.17 fF per um at the default width,
+and the technology LEF adds little capacitance for the double width (its area
+term is 0.009 fF per um2 against 0.09 fF per um for the two edges), so the rule
+halves the resistance at almost the same capacitance. A distributed wire of
+length l has an Elmore delay of about 0.5 r c l squared. With the slow corner's
+capacitance (0.19 fF per um) that is about 0.31 ns for the longest net of the
+upper tree at the default width, and 25 ps for the longest net below the taps
+and gates, each halved by the rule. These nets are where the
+tree's insertion delay and its branch-to-branch differences come from, and
+where a neighbour's switching would shift an arrival that no other branch
+sees, so the doubled spacing keeps their coupling low.
+
+Three of the upper tree's nets also drive a clock gate directly, so not all
+of their loads are buffers and they keep the default rule. Their coupling is
+inside the upper tree's 5%.
+
+The gate outputs are short (a gate drives one ``sg13g2_buf_16`` beside it), so
+the rule adds nothing to their delay. The gate (``sg13g2_slgcp_1``) is the
+weakest driver of the tree, and the rule keeps other nets at double spacing
+from its output. The leaves end at the registers' clock pins on Metal2 and
+Metal3, where the tracks are most crowded. A leaf averages 98 um, with a wire
+delay under 1 ps, and the longest (a macro tap's four clock pins) about 35 ps.
+The rule would take two tracks for each of their 133 mm of wire with little
+gain in timing, so they keep the default rule.
+
+Clock routing
+~~~~~~~~~~~~~
+
+The clock nets are routed by ``flow/clock_route.tcl`` after global routing and
+its repair, before any signal net. That stage first locks every cell on a
+clock net and marks it dont_touch, because from then on each of them ends a
+routed clock wire. The signal nets wait as special nets, their guides kept
+aside, while the router routes the clock nets along their global routes. The
+clock nets' antenna faults are repaired there with diodes, and the clock nets
+are routed again.
+
+Every later routing session holds the clock nets as special nets
+(``flow/clock_hold.tcl``). The router reads a special net's wire as fixed
+shapes and never routes it, but it destroys every wire when it writes its
+result, so the session gives each clock net a copy of its wire and puts the
+original back afterwards. The router keeps only its default spacing from fixed
+shapes, so each rule net is held with special boxes over its Metal4 and Metal5
+shapes, grown by the rule's extra 0.21 um. The routed repair and the ECO stage
+stop if repair changes a clock net's pins, and the ECO stage stops on an open
+clock net. ``flow/clock_wiring.py`` compares every clock net's wire, pins and
+rule in each later stage with the clock routing stage and measures the rule's
+widths and spacing in the final database (``runs/20_clock_routing.rst``).
+
+
 Power grid
 ----------
 

@@ -583,14 +583,13 @@ Clock
      at the slow corner. Both offsets count inside the 0.6 ns.
 
    The derivation of the trunk and the measured figures are in
-   ``doc/floorplan.rst`` (Clock tree). Nets between clock buffers route on
-   Metal4 and Metal5 with double width and spacing, and the nets to the
-   registers route on Metal2 to Metal5 like signals. Clock nets are routed in
-   the same detailed routing pass as the signals. The routed repair takes the
-   double-width rule off the nets between buffers just before it routes
-   again, because the router's repair pass rerouted nets on the rule that it
-   had not been asked to touch, and left some open
-   (``runs/13_routed_repair.rst``, ``runs/14_clean_signoff.rst``).
+   ``doc/floorplan.rst`` (Clock tree). Nets between clock buffers carry a
+   non-default rule of double width and spacing on Metal4 and Metal5, and the
+   nets to the registers and macros use the default rule. The clock nets are
+   routed in a stage of their own after global routing, before any signal
+   net, and are held fixed from then on: no later stage moves, resizes or
+   rebuffers a cell on a clock net, or routes a clock net again
+   (``doc/floorplan.rst``, Clock routing).
 
 Timing
 ------

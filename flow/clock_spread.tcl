@@ -90,3 +90,11 @@ proc report_clock_spread {prefix} {
     }
     return [list $latest $skew]
 }
+
+# Keep a stage's latest arrival and skew for the clock report's table by stage
+proc save_clock_spread {stage} {
+    lassign [report_clock_spread ${stage}_clock] latest skew
+    set out [open $::env(FLOW_DIR)/reports/clock_spread_$stage.txt w]
+    puts $out [format "%s %.3f %.3f" $stage $latest $skew]
+    close $out
+}

@@ -1,5 +1,5 @@
 # Final database, layout and parasitics of pointer_agc
-set stage_input 5_4_route_eco.odb
+set stage_input 5_5_route_eco.odb
 source $::env(FLOW_SRC)/corners.tcl
 
 # Fill any site left empty and tie every supply pin
@@ -19,6 +19,7 @@ source $::env(FLOW_SRC)/timing.tcl
 source $::env(FLOW_SRC)/backend_timing.tcl
 source $::env(FLOW_SRC)/slack_table.tcl
 source $::env(FLOW_SRC)/spef_corners.tcl
+source $::env(FLOW_SRC)/clock_spread.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/6_final.spef
@@ -28,5 +29,6 @@ foreach {corner file} [write_corner_spefs $::env(FLOW_DIR)/6_final.spef $::env(F
     }
 }
 slack_table final
+save_clock_spread 6_final
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area

@@ -1,11 +1,11 @@
 # ECO on the routed and repaired database: reroute open nets, buffer overloaded ones
-# The routed repair reroutes around clock nets whose double-width rule it has taken off,
-# and in run clean_signoff_2 the router left three of them open, with Min_Area markers
-# where they stop, while it counted no violation of its own. Extraction shows such nets:
-# their resistor network falls into pieces (flow/spef_opens.py). This stage destroys
-# their wires and routes them again, and buffers the nets that the routed wires still
-# bring within 10% of a slew or capacitance limit (one net at 318 fF in that run).
-set stage_input 5_3_route_repair.odb
+# Extraction shows a net that the router left open, with Min_Area markers where it stops,
+# while the router counted no violation of its own: its resistor network falls into pieces
+# (flow/spef_opens.py, run clean_signoff_2). This stage destroys the wires of such signal
+# nets and routes them again, and buffers the nets that the routed wires still bring within
+# 10% of a slew or capacitance limit (one net at 318 fF in that run). A clock net is never
+# routed again here: an open clock net stops the stage.
+set stage_input 5_4_route_repair.odb
 source $::env(FLOW_SRC)/corners.tcl
 set ::clock_tree_built 1
 source $::env(FLOW_SRC)/timing.tcl
@@ -13,22 +13,25 @@ source $::env(FLOW_SRC)/backend_timing.tcl
 source $::env(FLOW_SRC)/slack_table.tcl
 source $::env(FLOW_SRC)/spef_corners.tcl
 source $::env(FLOW_SRC)/buffer_loaded_nets.tcl
+source $::env(FLOW_SRC)/clock_hold.tcl
+source $::env(FLOW_SRC)/clock_spread.tcl
 set block [ord::get_db_block]
 set report_dir $::env(FLOW_DIR)/reports
 
 # Extract in a separate session and scale per corner
-set ::env(EXTRACT_INPUT) 5_3_route_repair.odb
-set ::env(EXTRACT_OUTPUT) 5_3_route_repair.spef
+set ::env(EXTRACT_INPUT) 5_4_route_repair.odb
+set ::env(EXTRACT_OUTPUT) 5_4_route_repair.spef
 exec openroad -no_init -exit $::env(FLOW_SRC)/extract_spef.tcl >@ stdout 2>@ stderr
-foreach {corner file} [write_corner_spefs $::env(FLOW_DIR)/5_3_route_repair.spef $::env(FLOW_DIR)/5_3_route_repair] {
+foreach {corner file} [write_corner_spefs $::env(FLOW_DIR)/5_4_route_repair.spef $::env(FLOW_DIR)/5_4_route_repair] {
     if {$corner in {slow fast}} {
         read_spef -corner $corner $file
     }
 }
 slack_table route_eco_before
+save_clock_spread 5_4_route_repair
 
 # Nets whose extracted resistor network does not join all their pins: open nets
-set opens_text [exec python3 $::env(FLOW_SRC)/spef_opens.py $::env(FLOW_DIR)/5_3_route_repair.spef]
+set opens_text [exec python3 $::env(FLOW_SRC)/spef_opens.py $::env(FLOW_DIR)/5_4_route_repair.spef]
 set open_nets {}
 foreach line [split $opens_text "\n"] {
     if {[regexp {^open (\S+)$} $line -> name]} {
@@ -43,6 +46,16 @@ foreach line [split $opens_text "\n"] {
     }
 }
 puts "route_eco: [llength $open_nets] open nets: [lmap net $open_nets {$net getName}]"
+set open_clocks {}
+foreach net $open_nets {
+    if {[$net getSigType] eq "CLOCK"} {
+        lappend open_clocks [$net getName]
+    }
+}
+puts "route_eco: [llength $open_clocks] open clock nets"
+if {[llength $open_clocks] > 0} {
+    error "route_eco: open clock nets, which this stage must not route: $open_clocks"
+}
 
 # Note pins and places, as the routed repair does, to find the nets that buffering changes
 proc net_signatures {} {
@@ -63,6 +76,8 @@ set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+keep_clock_sinks
 
 # Buffer the overloaded nets in the room of the fill cells, and legalize only the new cells
 remove_fillers
@@ -91,10 +106,15 @@ foreach net $open_nets {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
 }
+set clock_changed {}
 dict for {name pins} $after {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
     set net [$block findNet $name]
     if {$net in $open_nets} continue
+    if {[$net getSigType] eq "CLOCK"} {
+        lappend clock_changed $name
+        continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -102,6 +122,9 @@ dict for {name pins} $after {
     incr destroyed
 }
 puts "route_eco: $destroyed nets to route again"
+if {[llength $clock_changed] > 0} {
+    error "route_eco: buffering changed clock nets: [lrange $clock_changed 0 19]"
+}
 
 # Fill, route, and protect gates over the antenna ratio for up to two rounds
 proc fill {} {
@@ -109,24 +132,26 @@ proc fill {} {
     global_connect
 }
 fill
+hold_clock_nets
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-detailed_route -output_drc $report_dir/5_4_route_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/5_5_route_drc.rpt -verbose 1
 set round 0
 while {[check_antennas] > 0 && $round < 2} {
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
     check_placement
     fill
-    detailed_route -output_drc $report_dir/5_4_route_drc.rpt -verbose 1
+    detailed_route -output_drc $report_dir/5_5_route_drc.rpt -verbose 1
     incr round
 }
+release_clock_nets
 
 set violations [detailed_route_num_drvs]
 puts "route_eco: $violations violations left by the router"
-set antenna_nets [check_antennas -report_file $report_dir/5_4_route_antenna.rpt]
+set antenna_nets [check_antennas -report_file $report_dir/5_5_route_antenna.rpt]
 puts "route_eco: $antenna_nets nets over the antenna ratio"
 check_placement
-write_db $::env(FLOW_DIR)/5_4_route_eco.odb
+write_db $::env(FLOW_DIR)/5_5_route_eco.odb
 if {$violations > 0} {
     error "route_eco: $violations routing violations left"
 }

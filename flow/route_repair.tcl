@@ -1,25 +1,28 @@
 # Repair of the routed design, at sign-off's parasitics
-set stage_input 5_2_route.odb
+set stage_input 5_3_route.odb
 source $::env(FLOW_SRC)/corners.tcl
 set ::clock_tree_built 1
 source $::env(FLOW_SRC)/timing.tcl
 source $::env(FLOW_SRC)/backend_timing.tcl
 source $::env(FLOW_SRC)/slack_table.tcl
 source $::env(FLOW_SRC)/spef_corners.tcl
+source $::env(FLOW_SRC)/clock_hold.tcl
+source $::env(FLOW_SRC)/clock_spread.tcl
 set block [ord::get_db_block]
 set report_dir $::env(FLOW_DIR)/reports
 
 # Time both corners on wires extracted in a separate session, because extraction in this
 # one leaves wires that the router then refuses (DRT-1010), and scale them per corner
-set ::env(EXTRACT_INPUT) 5_2_route.odb
-set ::env(EXTRACT_OUTPUT) 5_2_route.spef
+set ::env(EXTRACT_INPUT) 5_3_route.odb
+set ::env(EXTRACT_OUTPUT) 5_3_route.spef
 exec openroad -no_init -exit $::env(FLOW_SRC)/extract_spef.tcl >@ stdout 2>@ stderr
-foreach {corner file} [write_corner_spefs $::env(FLOW_DIR)/5_2_route.spef $::env(FLOW_DIR)/5_2_route] {
+foreach {corner file} [write_corner_spefs $::env(FLOW_DIR)/5_3_route.spef $::env(FLOW_DIR)/5_3_route] {
     if {$corner in {slow fast}} {
         read_spef -corner $corner $file
     }
 }
 slack_table route_repair_before
+save_clock_spread 5_3_route
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Note each net's pins and their places, to find the nets that repair changes
@@ -43,6 +46,7 @@ foreach inst [$block getInsts] {
 }
 
 source $::env(FLOW_SRC)/buffer_loaded_nets.tcl
+keep_clock_sinks
 
 # Repair slew, capacitance, setup and hold on the extracted wires, in the room of the
 # fill cells. Setup repair sizes only: buffering during incremental routing strung
@@ -55,7 +59,7 @@ repair_timing -setup -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin 0.05
 
 # Legalize only the cells that repair added or resized: every other placed cell is
-# locked, so that clock buffers and their wide wires stay as routed
+# locked for the legalizer. The clock cells stay locked throughout.
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
@@ -73,15 +77,16 @@ check_placement
 global_route -end_incremental
 
 # Remove the wires of every net whose pins changed or moved, so that the router makes them
-# again. A clock net must not be among them: its buffers are locked.
+# again. No clock net may be among them.
 set after [net_signatures]
 set changed 0
 set clock_changed {}
 dict for {name pins} $after {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
     set net [$block findNet $name]
-    if {[$net getSigType] eq "CLOCK"} {
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
         lappend clock_changed $name
+        continue
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -89,23 +94,10 @@ dict for {name pins} $after {
     }
     incr changed
 }
-puts "route_repair: $changed nets changed by repair, [llength $clock_changed] of them clock nets"
+puts "route_repair: $changed nets changed by repair, [llength $clock_changed] clock nets"
 if {[llength $clock_changed] > 0} {
-    puts "route_repair: changed clock nets: [lrange $clock_changed 0 19]"
+    error "route_repair: repair changed clock nets: [lrange $clock_changed 0 19]"
 }
-
-# Take the double-width rule off the clock nets before routing again. Their wires stay as
-# routed, wider and further apart than the default rule asks; with the rule on, the
-# router's repair pass rerouted 123 such nets that it had not been asked to touch, shorter
-# and in part open (runs route_repair_ndr and route_repair_opens).
-set ndr_nets 0
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        incr ndr_nets
-    }
-}
-puts "route_repair: rule taken off $ndr_nets clock nets"
 
 # Fill before routing, so that the router sees the fill cells' rails, and route
 proc fill {} {
@@ -113,8 +105,9 @@ proc fill {} {
     global_connect
 }
 fill
+hold_clock_nets
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-detailed_route -output_drc $report_dir/5_3_route_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/5_4_route_drc.rpt -verbose 1
 
 # Protect the gates that the routes leave over the antenna ratio and route those nets
 # again, for up to three rounds, because a rerouted net can break the rule once more
@@ -124,17 +117,18 @@ while {[check_antennas] > 0 && $round < 3} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
     check_placement
     fill
-    detailed_route -output_drc $report_dir/5_3_route_drc.rpt -verbose 1
+    detailed_route -output_drc $report_dir/5_4_route_drc.rpt -verbose 1
     incr round
 }
+release_clock_nets
 
 # Save the routes before judging them
 set violations [detailed_route_num_drvs]
 puts "route_repair: $violations violations left by the router"
-set antenna_nets [check_antennas -report_file $report_dir/5_3_route_antenna.rpt]
+set antenna_nets [check_antennas -report_file $report_dir/5_4_route_antenna.rpt]
 puts "route_repair: $antenna_nets nets over the antenna ratio"
 check_placement
-write_db $::env(FLOW_DIR)/5_3_route_repair.odb
+write_db $::env(FLOW_DIR)/5_4_route_repair.odb
 # Stop on routing violations. A net left over the antenna ratio is reported here and
 # judged by sign-off, so that the GDS of the best routing is still written.
 if {$violations > 0} {

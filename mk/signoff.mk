@@ -13,6 +13,8 @@ own-checks: gds
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory reports-final || status=1; \
+	$(MAKE) --no-print-directory clock-wiring || status=1; \
+	$(MAKE) --no-print-directory mutant-proofs || status=1; \
 	python3 $(FLOW_SRC)/spef_opens.py --check $(F)/6_final.spef || status=1; \
 	$(OPENROAD) -python $(FLOW_SRC)/check_floorplan.py $(F)/3_3_place.odb || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: own checks: FAIL"; else echo "signoff: own checks: PASS"; fi; \

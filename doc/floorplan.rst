@@ -186,26 +186,36 @@ gain in timing, so they keep the default rule.
 Clock routing
 ~~~~~~~~~~~~~
 
-The clock nets are routed by ``flow/clock_route.tcl`` after global routing and
-its repair, before any signal net. That stage first locks every cell on a
-clock net and marks it dont_touch, because from then on each of them ends a
-routed clock wire. The signal nets wait as special nets, their guides kept
-aside, while the router routes the clock nets along their global routes. The
-clock nets' antenna faults are repaired there with diodes, and the clock nets
-are routed again.
+The clock nets are routed in the detailed routing stage (``5_2_route``), in
+the same pass as the signal nets, and nothing after that stage touches them.
+The routed repair first locks every cell on a clock net and marks the cells of
+the tree dont_touch, and each repair session keeps the registers on clock nets
+from being resized, because each of these cells ends a routed clock wire.
 
-Every later routing session holds the clock nets as special nets
-(``flow/clock_hold.tcl``). The router reads a special net's wire as fixed
-shapes and never routes it, but it destroys every wire when it writes its
-result, so the session gives each clock net a copy of its wire and puts the
-original back afterwards. The router keeps only its default spacing from fixed
-shapes, so each rule net is held with special boxes over its Metal4 and Metal5
-shapes, grown by the rule's extra 0.21 um. The routed repair and the ECO stage
-stop if repair changes a clock net's pins, and the ECO stage stops on an open
-clock net. ``flow/clock_wiring.py`` compares every clock net's wire, pins and
-rule in each later stage with the clock routing stage and measures the rule's
-widths and spacing in the final database (``runs/20_clock_routing.rst``).
+A clock routing pass ahead of the signals was tried and dropped (run
+``clock_first_stripes``). The signal routing that followed, around the fixed
+clock wires, stayed above 5,000 violations after its second pass, 3,269 of
+them Metal2 shorts, where the release's own routing was down to 1,411. The
+likely cause is that a clock router with the signal nets waiting leaves no
+room for the access vias of the data pins next to each clock pin. The
+locations of the shorts were not read, so this is not shown
+(``runs/20_clock_routing.rst``).
 
+The routed repair and the ECO stage route only the nets that repair changed,
+with the clock nets held as special nets (``flow/clock_hold.tcl``). The router
+reads a special net's special wires as fixed shapes and never routes the net,
+but it ignores a special net's regular wire and destroys every wire when it
+writes its result. The session therefore takes each clock wire off its net,
+draws the same shapes (patches included) as special stripes, and puts the wire
+back afterwards. The router keeps only its default spacing from fixed shapes,
+so each rule net's Metal4 and Metal5 shapes are drawn again, grown by the
+rule's extra 0.21 um. Pin access runs with the clock nets still regular, so
+that the cells added by repair get access points, and the router then runs
+without its own pin access. The routed repair and the ECO stage stop if repair
+changes a clock net's pins, and the ECO stage stops on an open clock net.
+``flow/clock_wiring.py`` compares every clock net's wire, pins and rule in each
+later stage with the detailed routing stage and measures the rule's widths and
+spacing in the final database.
 
 Power grid
 ----------

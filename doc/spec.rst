@@ -586,10 +586,10 @@ Clock
    ``doc/floorplan.rst`` (Clock tree). Nets between clock buffers carry a
    non-default rule of double width and spacing on Metal4 and Metal5, and the
    nets to the registers and macros use the default rule. The clock nets are
-   routed in a stage of their own after global routing, before any signal
-   net, and are held fixed from then on: no later stage moves, resizes or
-   rebuffers a cell on a clock net, or routes a clock net again
-   (``doc/floorplan.rst``, Clock routing).
+   routed in the detailed routing stage together with the signal nets, and are
+   held fixed from then on: no later stage moves, resizes or rebuffers a cell
+   on a clock net, or routes a clock net again (``doc/floorplan.rst``, Clock
+   routing).
 
 Timing
 ------

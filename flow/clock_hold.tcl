@@ -1,20 +1,26 @@
 # Clock nets held as routed
 # The detailed router rips up and reroutes any regular net near a violation, clock nets
 # included, and marks on routed wires (FIXED, dont_touch) do not stop it. It never routes
-# a special net and reads a special net's wire as fixed shapes, but when it writes its
-# result it destroys the wire of every net, special nets included (io::Writer::updateDb).
-# Each routing session after clock routing therefore makes the clock nets special with a
-# copy of their wire for the router to see, and puts the original wire back afterwards.
+# a special net and reads the special wires of one as fixed shapes, but it reads no
+# regular wire of a special net, and when it writes its result it destroys the wire of
+# every net, special nets included (io::Writer::updateDb). Each routing session after
+# clock routing therefore takes every clock wire off its net, draws the same shapes as
+# special stripes, and puts the wire back afterwards.
 #
-# The router keeps only its default spacing from another net's fixed shapes, so a rule
-# net is held with its rule taken off and special boxes over its shapes on the rule layers,
-# grown by the rule's extra spacing.
+# The router's own pin access skips the pins of special nets and stops on their stale
+# access points (DRT-0300), so each session runs pin access with the clock nets still
+# regular and routes without it.
+#
+# The router keeps only its default spacing from fixed shapes, so a rule net is held
+# with its rule taken off and a frame of obstructions around its shapes on the rule
+# layers, at the rule's extra spacing.
 
-# Add a special box over each shape of a wire on the rule layers, grown by GROW. The boxes
-# are stripes, because the router extends the ends of a special box of no shape type by
-# half its width. The path iterator leaves out the router's patches, so they are read from
-# the wire's own encoding: each patch is four offsets from the last point of its path.
-proc hold_rule_spacing {swire wire grow} {
+# Add special stripes for each shape of a wire, and a frame on the rule layers. The
+# boxes are stripes, because the router extends the ends of a special box of no shape
+# type by half its width. The path iterator leaves out the router's patches, so they are
+# read from the wire's own encoding: each patch is four offsets from the last point of
+# its path.
+proc hold_wire_shapes {swire wire grow} {
     set boxes {}
     set itr [odb::new_dbWirePathItr]
     set path [odb::new_dbWirePath]
@@ -29,12 +35,13 @@ proc hold_rule_spacing {swire wire grow} {
                     set via [$shape getVia]
                 }
                 lassign [$shape getViaXY] x y
+                odb::dbSBox_create $swire $via $x $y STRIPE
                 foreach box [$via getBoxes] {
                     lappend boxes [$box getTechLayer] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
-                        [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]
+                        [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}] 0
                 }
             } else {
-                lappend boxes [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                lappend boxes [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] 1
             }
         }
     }
@@ -64,7 +71,7 @@ proc hold_rule_spacing {swire wire grow} {
             }
             lappend boxes [odb::dbWireDecoder_getLayer $decoder] \
                 [expr {$x + [$wire getData $index]}] [expr {$y + [$wire getData [expr {$index + 1}]]}] \
-                [expr {$x + [$wire getData [expr {$index + 2}]]}] [expr {$y + [$wire getData [expr {$index + 3}]]}]
+                [expr {$x + [$wire getData [expr {$index + 2}]]}] [expr {$y + [$wire getData [expr {$index + 3}]]}] 1
             incr patches
         }
     }
@@ -73,21 +80,38 @@ proc hold_rule_spacing {swire wire grow} {
         error "clock_hold: [[$wire getNet] getName] has [llength $patch_index] patches, $patches decoded"
     }
 
-    # Grow the shapes on the rule layers
-    foreach {layer x0 y0 x1 y1} $boxes {
-        if {[$layer getName] in $::clock_rule_layers} {
-            odb::dbSBox_create $swire $layer [expr {$x0 - $grow}] [expr {$y0 - $grow}] \
-                [expr {$x1 + $grow}] [expr {$y1 + $grow}] STRIPE
+    # Segments and patches as drawn, and on the rule layers a frame of routing obstructions
+    # around every shape, with its outer edge GROW away. An obstruction belongs to no net,
+    # so the router checks no spacing inside the frame, where a special net's own boxes
+    # would leave notches it cannot repair. The frame is drawn as narrow strips, because a
+    # box 0.39 um or wider takes the wide-metal spacing of the spacing table.
+    set block [ord::get_db_block]
+    set side 200
+    foreach {layer x0 y0 x1 y1 drawn} $boxes {
+        if {$drawn} {
+            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
+        }
+        if {$grow > 0 && [$layer getName] in $::clock_rule_layers} {
+            set left [expr {$x0 - $grow}]
+            set bottom [expr {$y0 - $grow}]
+            set right [expr {$x1 + $grow}]
+            set top [expr {$y1 + $grow}]
+            foreach strip [list [list $left $bottom [expr {$left + $side}] $top] \
+                               [list [expr {$right - $side}] $bottom $right $top] \
+                               [list $left $bottom $right [expr {$bottom + $side}]] \
+                               [list $left [expr {$top - $side}] $right $top]] {
+                lappend ::held_obstructions [odb::dbObstruction_create $block $layer {*}$strip]
+            }
         }
     }
 }
 
-# Hold every clock net: original wire off and a copy on, rule off, grown boxes on, and no
-# guide and no preferred access point, because a special net with either stops the router
-# (DRT-0218, DRT-0300)
+# Hold every clock net: wire off, special stripes on, rule off and no guide, because a
+# special net with a guide stops the router (DRT-0218)
 set ::clock_rule_layers {Metal4 Metal5}
 proc hold_clock_nets {} {
     set ::held_clock_nets {}
+    set ::held_obstructions {}
     set tech [ord::get_db_tech]
     set held 0
     set grown 0
@@ -95,14 +119,9 @@ proc hold_clock_nets {} {
         if {[$net getSigType] ne "CLOCK"} continue
         set wire [$net getWire]
         set rule [$net getNonDefaultRule]
-        if {$wire ne "NULL"} {
-            odb::dbWire_detach $wire
-            set copy [odb::dbWire_create $net]
-            odb::dbWire_append $copy $wire
-        }
+        set grow 0
         if {$rule ne "NULL"} {
             # Extra spacing of the rule over the layer's own, the larger of the rule layers
-            set grow 0
             foreach layer_name $::clock_rule_layers {
                 set layer [$tech findLayer $layer_name]
                 set layer_rule [$rule getLayerRule $layer]
@@ -111,32 +130,28 @@ proc hold_clock_nets {} {
                 }
                 set grow [expr {max($grow, [$layer_rule getSpacing] - [$layer getSpacing])}]
             }
-            if {$wire ne "NULL" && $grow > 0} {
-                hold_rule_spacing [odb::dbSWire_create $net ROUTED] $wire $grow
-            }
             $net setNonDefaultRule NULL
             incr grown
         }
-        $net clearGuides
-        foreach iterm [$net getITerms] {
-            $iterm clearPrefAccessPoints
+        if {$wire ne "NULL"} {
+            hold_wire_shapes [odb::dbSWire_create $net ROUTED] $wire $grow
+            odb::dbWire_detach $wire
         }
+        $net clearGuides
         $net setSpecial
         lappend ::held_clock_nets $net $wire $rule
         incr held
     }
-    puts "clock_hold: $held clock nets held as special nets, $grown of them with their rule's spacing"
+    puts "clock_hold: $held clock nets held as special stripes, $grown of them framed by [llength $::held_obstructions] obstructions at their rule's spacing"
     return $held
 }
 
-# Put the original clock wires and rules back and make the nets regular again. The router
-# has destroyed the copies; a copy still there is destroyed here.
+# Put the clock wires and rules back and make the nets regular again
 proc release_clock_nets {} {
     foreach {net wire rule} $::held_clock_nets {
         odb::dbNet_destroySWires $net
-        set copy [$net getWire]
-        if {$copy ne "NULL"} {
-            odb::dbWire_destroy $copy
+        if {[$net getWire] ne "NULL"} {
+            error "clock_hold: clock net [$net getName] got a wire while it was held"
         }
         if {$wire ne "NULL"} {
             odb::dbWire_attach $wire $net
@@ -146,42 +161,11 @@ proc release_clock_nets {} {
         }
         $net clearSpecial
     }
+    foreach obstruction $::held_obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
     set ::held_clock_nets {}
-}
-
-# Make every signal net special for the clock routing session, keeping its guides to
-# restore them afterwards
-proc hold_signal_nets {} {
-    set ::held_guides {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND CLOCK}} continue
-        set guides {}
-        foreach guide [$net getGuides] {
-            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-        }
-        lappend ::held_guides $net $guides
-        $net clearGuides
-        $net setSpecial
-    }
-    puts "clock_hold: [expr {[llength $::held_guides] / 2}] signal nets held as special"
-}
-
-proc release_signal_nets {} {
-    foreach {net guides} $::held_guides {
-        $net clearSpecial
-        foreach guide $guides {
-            lassign $guide layer via_layer box congested jumper to_term
-            set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
-            if {$jumper} {
-                $restored setIsJumper 1
-            }
-            if {$to_term} {
-                $restored setIsConnectedToTerm 1
-            }
-        }
-    }
-    set ::held_guides {}
+    set ::held_obstructions {}
 }
 
 # Instances on a clock net: clock buffers, gates, diodes, registers and macros
@@ -232,4 +216,50 @@ proc keep_clock_sinks {} {
         set_dont_use [get_lib_cells $master]
     }
     puts "clock_hold: [dict size $masters] register masters on clock nets kept from resizing: [lsort [dict keys $masters]]"
+}
+
+# Count the markers of a router report that involve any net other than a held clock net.
+# The router also marks spacing between the special boxes of one held clock net, where
+# the wire itself was clean when it was routed. It cannot repair those, and they are
+# counted apart.
+proc held_route_violations {drc_report} {
+    set in [open $drc_report]
+    set text [read $in]
+    close $in
+    set block [ord::get_db_block]
+    set markers 0
+    set held_only 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+        incr markers
+        set clock_only 1
+        foreach source [regexp -all -inline {\S+} $sources] {
+            if {![regexp {^net:(.+)$} $source -> name]} {
+                set clock_only 0
+                continue
+            }
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+                set clock_only 0
+            }
+        }
+        incr held_only $clock_only
+    }
+    if {$markers != [regexp -all -line {^violation type:} $text]} {
+        error "clock_hold: $drc_report has markers without a source line"
+    }
+    puts "clock_hold: $markers markers, $held_only of them between the shapes of one held clock net alone"
+    return [expr {$markers - $held_only}]
+}
+
+# Route the nets that need it around the held clock nets. Pin access runs first, with the
+# clock nets regular, so that new cells get access points that suit the clock pins. The
+# router never clears the markers inside a held clock net, so its passes are capped.
+proc route_with_clocks_held {drc_report} {
+    pin_access
+    hold_clock_nets
+    set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+    detailed_route -no_pin_access -droute_end_iter 8 -output_drc $drc_report -verbose 1
+    release_clock_nets
+    set ::held_route_violations [held_route_violations $drc_report]
 }

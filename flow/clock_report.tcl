@@ -14,12 +14,12 @@ if {$latest > $limit_latency || $skew > $limit_skew} {
     set status FAIL
 }
 
-# Show insertion and skew at each stage from clock routing on, as each stage measured them
+# Show insertion and skew at each stage from detailed routing on, as each stage measured them
 # on its extracted wires. A change over 20 ps between stages is marked for its record.
 if {$stage eq "6_final"} {
     puts "clock_report: stage               insertion_ns  skew_ns  change_ns"
     set previous {}
-    foreach routed_stage {5_2_clock_route 5_3_route 5_4_route_repair 6_final} {
+    foreach routed_stage {5_2_route 5_3_route_repair 6_final} {
         set file $::env(FLOW_DIR)/reports/clock_spread_$routed_stage.txt
         if {![file exists $file]} {
             puts "clock_report: no clock spread of stage $routed_stage in $file"

@@ -9,8 +9,8 @@ import odb
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--flow-dir", default=os.environ.get("FLOW_DIR", "build/flow"))
-parser.add_argument("--reference", default="5_2_clock_route", help="stage that routes the clock nets")
-parser.add_argument("--stages", nargs="+", default=["5_3_route", "5_4_route_repair", "5_5_route_eco", "6_final"])
+parser.add_argument("--reference", default="5_2_route", help="stage that routes the clock nets")
+parser.add_argument("--stages", nargs="+", default=["5_3_route_repair", "5_4_route_eco", "6_final"])
 parser.add_argument("--spacing", nargs="*", default=["6_final"], help="stages whose rule spacing is measured")
 parser.add_argument("--spef", default="6_final_slow.spef", help="parasitics of the last stage, for the table of net classes")
 args = parser.parse_args()

@@ -1,7 +1,6 @@
-# Detailed routing of the signal nets of pointer_agc
-set stage_input 5_2_clock_route.odb
+# Detailed routing of pointer_agc
+set stage_input 5_1_grt.odb
 source $::env(FLOW_SRC)/load.tcl
-source $::env(FLOW_SRC)/clock_hold.tcl
 
 # Fill the empty sites first, so that the router sees their rails. Decap cells are left
 # out, because next to some cells they break the Metal1 spacing rule.
@@ -9,19 +8,16 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
-# Route the signal nets on Metal2 to Metal5 along the global routes, around the routed
-# clock nets
-hold_clock_nets
+# Route on Metal2 to Metal5 along the global routes, clocks on Metal4 and Metal5
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set report_dir $::env(FLOW_DIR)/reports
-detailed_route -output_drc $report_dir/5_3_route_drc.rpt -verbose 1
-release_clock_nets
+detailed_route -output_drc $report_dir/5_2_route_drc.rpt -verbose 1
 
 # Save the routes before judging them
 set violations [detailed_route_num_drvs]
 puts "detail_route: $violations violations left by the router"
-check_antennas -report_file $report_dir/5_3_route_antenna.rpt
-write_db $::env(FLOW_DIR)/5_3_route.odb
+check_antennas -report_file $report_dir/5_2_route_antenna.rpt
+write_db $::env(FLOW_DIR)/5_2_route.odb
 if {$violations > 0} {
-    error "detail_route: $violations routing violations, see $report_dir/5_3_route_drc.rpt"
+    error "detail_route: $violations routing violations, see $report_dir/5_2_route_drc.rpt"
 }

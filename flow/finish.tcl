@@ -1,5 +1,5 @@
 # Final database, layout and parasitics of pointer_agc
-set stage_input 5_5_route_eco.odb
+set stage_input 5_4_route_eco.odb
 source $::env(FLOW_SRC)/corners.tcl
 
 # Fill any site left empty and tie every supply pin

@@ -5,7 +5,7 @@
 # nets and routes them again, and buffers the nets that the routed wires still bring within
 # 10% of a slew or capacitance limit (one net at 318 fF in that run). A clock net is never
 # routed again here: an open clock net stops the stage.
-set stage_input 5_4_route_repair.odb
+set stage_input 5_3_route_repair.odb
 source $::env(FLOW_SRC)/corners.tcl
 set ::clock_tree_built 1
 source $::env(FLOW_SRC)/timing.tcl
@@ -19,19 +19,19 @@ set block [ord::get_db_block]
 set report_dir $::env(FLOW_DIR)/reports
 
 # Extract in a separate session and scale per corner
-set ::env(EXTRACT_INPUT) 5_4_route_repair.odb
-set ::env(EXTRACT_OUTPUT) 5_4_route_repair.spef
+set ::env(EXTRACT_INPUT) 5_3_route_repair.odb
+set ::env(EXTRACT_OUTPUT) 5_3_route_repair.spef
 exec openroad -no_init -exit $::env(FLOW_SRC)/extract_spef.tcl >@ stdout 2>@ stderr
-foreach {corner file} [write_corner_spefs $::env(FLOW_DIR)/5_4_route_repair.spef $::env(FLOW_DIR)/5_4_route_repair] {
+foreach {corner file} [write_corner_spefs $::env(FLOW_DIR)/5_3_route_repair.spef $::env(FLOW_DIR)/5_3_route_repair] {
     if {$corner in {slow fast}} {
         read_spef -corner $corner $file
     }
 }
 slack_table route_eco_before
-save_clock_spread 5_4_route_repair
+save_clock_spread 5_3_route_repair
 
 # Nets whose extracted resistor network does not join all their pins: open nets
-set opens_text [exec python3 $::env(FLOW_SRC)/spef_opens.py $::env(FLOW_DIR)/5_4_route_repair.spef]
+set opens_text [exec python3 $::env(FLOW_SRC)/spef_opens.py $::env(FLOW_DIR)/5_3_route_repair.spef]
 set open_nets {}
 foreach line [split $opens_text "\n"] {
     if {[regexp {^open (\S+)$} $line -> name]} {
@@ -132,26 +132,23 @@ proc fill {} {
     global_connect
 }
 fill
-hold_clock_nets
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-detailed_route -output_drc $report_dir/5_5_route_drc.rpt -verbose 1
+route_with_clocks_held $report_dir/5_4_route_drc.rpt
 set round 0
 while {[check_antennas] > 0 && $round < 2} {
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
     check_placement
     fill
-    detailed_route -output_drc $report_dir/5_5_route_drc.rpt -verbose 1
+    route_with_clocks_held $report_dir/5_4_route_drc.rpt
     incr round
 }
-release_clock_nets
 
-set violations [detailed_route_num_drvs]
+set violations $::held_route_violations
 puts "route_eco: $violations violations left by the router"
-set antenna_nets [check_antennas -report_file $report_dir/5_5_route_antenna.rpt]
+set antenna_nets [check_antennas -report_file $report_dir/5_4_route_antenna.rpt]
 puts "route_eco: $antenna_nets nets over the antenna ratio"
 check_placement
-write_db $::env(FLOW_DIR)/5_5_route_eco.odb
+write_db $::env(FLOW_DIR)/5_4_route_eco.odb
 if {$violations > 0} {
     error "route_eco: $violations routing violations left"
 }

@@ -1,5 +1,5 @@
 # Repair of the routed design, at sign-off's parasitics
-set stage_input 5_3_route.odb
+set stage_input 5_2_route.odb
 source $::env(FLOW_SRC)/corners.tcl
 set ::clock_tree_built 1
 source $::env(FLOW_SRC)/timing.tcl
@@ -13,16 +13,16 @@ set report_dir $::env(FLOW_DIR)/reports
 
 # Time both corners on wires extracted in a separate session, because extraction in this
 # one leaves wires that the router then refuses (DRT-1010), and scale them per corner
-set ::env(EXTRACT_INPUT) 5_3_route.odb
-set ::env(EXTRACT_OUTPUT) 5_3_route.spef
+set ::env(EXTRACT_INPUT) 5_2_route.odb
+set ::env(EXTRACT_OUTPUT) 5_2_route.spef
 exec openroad -no_init -exit $::env(FLOW_SRC)/extract_spef.tcl >@ stdout 2>@ stderr
-foreach {corner file} [write_corner_spefs $::env(FLOW_DIR)/5_3_route.spef $::env(FLOW_DIR)/5_3_route] {
+foreach {corner file} [write_corner_spefs $::env(FLOW_DIR)/5_2_route.spef $::env(FLOW_DIR)/5_2_route] {
     if {$corner in {slow fast}} {
         read_spef -corner $corner $file
     }
 }
 slack_table route_repair_before
-save_clock_spread 5_3_route
+save_clock_spread 5_2_route
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Note each net's pins and their places, to find the nets that repair changes
@@ -46,6 +46,19 @@ foreach inst [$block getInsts] {
 }
 
 source $::env(FLOW_SRC)/buffer_loaded_nets.tcl
+
+# Fix every cell on a clock net in place and keep repair off the cells of the tree. The
+# clock nets are routed now, and from here on no stage may move, resize or rebuffer a
+# clock cell, because each one ends a routed clock wire.
+set clock_cells [clock_instances]
+foreach inst $clock_cells {
+    $inst setPlacementStatus LOCKED
+}
+set tree_cells [clock_tree_cells]
+foreach inst $tree_cells {
+    $inst setDoNotTouch 1
+}
+puts "route_repair: [llength $clock_cells] cells on clock nets locked, [llength $tree_cells] of them tree cells kept from repair"
 keep_clock_sinks
 
 # Repair slew, capacitance, setup and hold on the extracted wires, in the room of the
@@ -105,9 +118,7 @@ proc fill {} {
     global_connect
 }
 fill
-hold_clock_nets
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-detailed_route -output_drc $report_dir/5_4_route_drc.rpt -verbose 1
+route_with_clocks_held $report_dir/5_3_route_drc.rpt
 
 # Protect the gates that the routes leave over the antenna ratio and route those nets
 # again, for up to three rounds, because a rerouted net can break the rule once more
@@ -117,18 +128,17 @@ while {[check_antennas] > 0 && $round < 3} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
     check_placement
     fill
-    detailed_route -output_drc $report_dir/5_4_route_drc.rpt -verbose 1
+    route_with_clocks_held $report_dir/5_3_route_drc.rpt
     incr round
 }
-release_clock_nets
 
 # Save the routes before judging them
-set violations [detailed_route_num_drvs]
+set violations $::held_route_violations
 puts "route_repair: $violations violations left by the router"
-set antenna_nets [check_antennas -report_file $report_dir/5_4_route_antenna.rpt]
+set antenna_nets [check_antennas -report_file $report_dir/5_3_route_antenna.rpt]
 puts "route_repair: $antenna_nets nets over the antenna ratio"
 check_placement
-write_db $::env(FLOW_DIR)/5_4_route_repair.odb
+write_db $::env(FLOW_DIR)/5_3_route_repair.odb
 # Stop on routing violations. A net left over the antenna ratio is reported here and
 # judged by sign-off, so that the GDS of the best routing is still written.
 if {$violations > 0} {

@@ -23,10 +23,10 @@ What the router does with routed wires
 
 The detailed router rips up and reroutes any regular net near a violation,
 clock nets included, and a FIXED wire type or dont_touch does not stop it. A
-special net is never routed, and its wires are read as fixed shapes. Three
-behaviours of the router decide how a clock net can be held that way. They
-were seen in trial sessions on the release-1.0 global route (run
-``clock_hold_trials``):
+special net is never routed, and its special wires are read as fixed shapes.
+Sessions on the release-1.0 global route and on the new clock routing (runs
+``clock_hold_trials`` and ``clock_first``) showed what else decides how a clock
+net can be held that way:
 
 * A special net that still has global routing guides stops the router:
 
@@ -34,8 +34,8 @@ were seen in trial sessions on the release-1.0 global route (run
 
      [ERROR DRT-0218] Guide is not connected to design for net _15335_
 
-* A special net whose pins keep the preferred access points of an earlier
-  session stops it when it writes its result:
+* A special net whose pins keep preferred access points that the router's own
+  pin access then replaces stops it when it writes its result:
 
   .. code-block:: text
 
@@ -43,47 +43,63 @@ were seen in trial sessions on the release-1.0 global route (run
 
 * When it writes its result, the router destroys the wire of every net, special
   nets included, unless the wire's first path is FIXED
-  (``io::Writer::updateDb`` in OpenROAD's router). A special clock net would
-  lose its wiring.
+  (``io::Writer::updateDb`` in OpenROAD's router).
 
-Held clock shapes drawn as special boxes of no shape type are extended by half
-their width at each end, and even as stripes they routed worse than the wire
-itself. The signal routing sessions from the same clock routing gave these
-violation counts after the router's first pass:
+* The router does not read the regular wire of a special net at all. Run
+  ``clock_first`` held each clock net as a special net carrying a copy of its
+  wire: the signal routing reported 0 violations, and sign-off then found
+  6,713 shorts between clock and signal nets.
 
-===================================================  =======  ==========
-Clock nets held as                                   Threads  Pass 0
-===================================================  =======  ==========
-special boxes of no shape type (ends extended)       8        12,158
-special stripes, with the rule's spacing grown       8        11,995
-special stripes, with the rule's spacing grown       4        11,995
-special stripes, without the grown spacing           4        11,942
-special stripes, preferred access points kept        4        11,995
-the routed wire itself, on a special net             4        8,686
-===================================================  =======  ==========
+  .. code-block:: text
 
-With stripes the count did not converge (5,163 and 4,939 after the next two
-passes at 8 threads), where the release's own routing had 11,486, 1,831 and
-1,411 after its first three passes. Clearing the preferred access points made
-no difference, and neither did the grown spacing.
+     fail shorts: 6713 shorts: clknet_5_1__leaf_clk_smp_tap_west_4_net to net16464 on Metal2 at 27.360 609.210 um, ...
+
+* A special box of no shape type is extended by half its width at each end.
+
+* The router's pin access skips the pins of special nets. With the clock nets
+  held as special stripes and pin access run in the signal session, the data
+  pins next to a clock pin got access vias that the fixed clock via blocks,
+  and the signal routing did not converge:
+
+  ===================================================  =======  ==========  ==========  ==========
+  Clock nets held as                                   Threads  Pass 0      Pass 1      Pass 2
+  ===================================================  =======  ==========  ==========  ==========
+  special boxes of no shape type (ends extended)       8        12,158      5,409       5,190
+  special stripes, rule spacing grown                  8        11,995      5,163       4,939
+  special stripes, one pin access before the clock     8        16,507      5,104
+  special stripes, rule spacing not grown              4        11,942
+  a copy of the wire on a special net (not seen)       4        8,686
+  ===================================================  =======  ==========  ==========  ==========
+
+  The release's own routing had 11,486, 1,831 and 1,411 after the same passes.
+  After the second pass most of the rest were Metal2 shorts (3,269) and Metal2
+  spacing faults (1,537). The likely cause is that a clock router with the
+  signal nets waiting leaves no room for the access vias of the data pins next
+  to each clock pin. The locations of the markers were not read.
 
 Flow
 ----
 
-``flow/clock_route.tcl`` (stage ``5_2_clock_route``) runs after global routing
-and its repair, which are the last steps that may change a clock cell. It locks
-every cell on a clock net and marks it dont_touch, makes every signal net
-special for the session with its guides kept aside, routes the clock nets,
-repairs their antenna faults with diodes and routes again, and then gives the
-signal nets back their guides. The clock nets keep no guide.
+The clock nets are therefore routed together with the signal nets in the
+detailed routing stage (``5_2_route``, ``flow/detail_route.tcl`` as in release
+1.0), and nothing after that stage touches them. The routed repair
+(``5_3_route_repair``) first locks every cell on a clock net and marks the cells
+of the tree dont_touch, and each repair session sets the register masters on
+clock nets dont_use, so that repair cannot resize a register whose clock pin
+ends a wire. A register is not marked dont_touch, because hold repair must
+still buffer its data pin:
 
-Every later routing session (``5_3_route``, ``5_4_route_repair``,
-``5_5_route_eco``) holds the clock nets with ``hold_clock_nets`` in
-``flow/clock_hold.tcl``: it takes each clock net's wire off the net, gives the
-net a copy of it for the router to read, clears the net's guides and its pins'
-preferred access points, and makes the net special. A rule net's rule is taken
-off while it is held, and special stripes over its Metal4 and Metal5 shapes,
-grown by the rule's extra spacing (0.21 um), keep other nets at the rule's
-spacing. ``release_clock_nets`` puts the original wire and the rule back. The
-routed repair and the ECO stage stop if repair changes a clock net's pins, and
-the ECO stage stops on an open clock net instead of routing it again.
+.. code-block:: text
+
+   [ERROR ODB-0370] Attempt to disconnect term D of dont_touch instance u_fft.u_power.bin_power\[16\]_reg
+
+The routed repair and the ECO stage (``5_4_route_eco``) route through
+``route_with_clocks_held`` in ``flow/clock_hold.tcl``. It runs pin access with
+the clock nets regular, which gives the cells added by repair their access
+points, and then takes each clock net's wire off the net, draws its shapes (the
+router's patches included) as special stripes, takes a rule net's rule off and
+draws its Metal4 and Metal5 shapes again, grown by the rule's extra spacing of
+0.21 um. The router runs without its own pin access, and the wires and rules go
+back afterwards. The routed repair and the ECO stage stop if repair changes a
+clock net's pins, and the ECO stage stops on an open clock net instead of
+routing it again. The rule is no longer taken off before the routed repair.

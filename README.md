@@ -15,9 +15,15 @@ SRAM macros.
 **Sign-off status:** release 1.0 is signed off. One `make signoff` in a fresh
 clone of commit `906b71a` with an empty `build/` gave `SIGNOFF PASS pointer_agc:
 30 passed` with every own check passing (run `release_1_0`,
-`runs/17_release.rst`). The release bars (`signoff run --release`) on the same
-build gave `SIGNOFF PASS pointer_agc: 31 passed`, with nothing pending. Commits
-after `906b71a` change only documents and run records.
+`runs/17_release.rst`), and the release bars (`signoff run --release`) on the
+same build gave `SIGNOFF PASS pointer_agc: 31 passed`. Every figure below is
+from that release.
+
+Release 1.1 is in preparation and is not signed off. The tree holds its flow:
+clock nets held fixed after detailed routing, shift-mode timing models, a
+two-sided view check, freeze coverage to the registers behind the clock gates,
+and the mutant proofs among the own checks. No clean `make signoff` of this
+flow has run yet (see Open).
 
 ## Targets and results
 
@@ -65,7 +71,8 @@ Closed:
   hand-off. 99.4% of lines and 97.4% of branches covered. In
   the release run 29 of 30 mutants and 19 of 20 control mutants were caught.
   The two survivors change no port, which `make mutant-proofs` proves
-  (`doc/verification.rst`, Mutants).
+  (`doc/verification.rst`, Mutants). The proofs run among the own checks of
+  `make signoff` and fail it when a proof fails or is not decided.
 - Flow from RTL to GDS under `make`, each stage rerun when its inputs' content
   changes: synthesis, scan, floorplan, grid, placement, scan stitching, clock
   tree, repair after the tree, global routing with repair, detailed routing,
@@ -74,39 +81,50 @@ Closed:
 - Clock structure designed from the floorplan (`doc/spec.rst`, Clock;
   `doc/floorplan.rst`, Clock tree): clock gates cloned by register cluster, a
   trunk from the pin, an upper tree built level by level to taps and gates,
-  and delay buffers that balance each tap and gate. Its skew went from 0.815 ns
-  (run `clean_signoff_3`) to 0.448 ns (`runs/16_clock_structure.rst`). An
-  independent review of the structure found six faults (DR14 to DR19 in
-  `doc/design_review.rst`), each fixed before the release run.
-- Hand-off views (`make views`): GDS, LEF, Liberty at three corners, each
-  written in a session of its own, netlist, SPEF at both extraction corners and
-  the hand-off SDC. The LEF, the Liberty files and the SDC are committed in
-  `views/` and sign-off shows them equal to the rebuild. The view check
-  (`flow/check_views.py`) passes.
+  and delay buffers that balance each tap and gate, with the rule of each
+  class of clock net derived in `doc/floorplan.rst` (Clock net rule).
+- Hand-off views (`make views`): GDS, LEF, Liberty of the functional and the
+  shift mode at three corners, each written in a session of its own, netlist,
+  SPEF at both extraction corners and the hand-off SDC. The view check
+  (`flow/check_views.py`) holds the scan and reset arcs of the shift models to
+  their chain's clock and compares every budgeted arc with the port's own
+  timing within 0.05 ns (inputs) and 0.08 ns (outputs), and was seen failing
+  on arcs moved by 0.2 ns (`runs/18_shift_views.rst`).
+- Freeze report (`flow/freeze_report.tcl`): walks each frozen clock gate to
+  its registers and checks every register of the specification's freeze table
+  (`runs/19_freeze_coverage.rst`).
 - Own checks in `make signoff`, each seen to fail once on a bad input:
   four-state reset check, scan shift through all eight chains, clock report,
-  freeze and sample-bus slack per unit with a netlist count of the registers
-  the freeze reaches, SRAM read paths, open nets in the final SPEF, the
-  floorplan, and the view check. All passed in run `release_1_0`.
+  freeze coverage and slack per unit, SRAM read paths, clock wiring, mutant
+  proofs, open nets in the final SPEF, the floorplan, and the view check.
 - CI (`.ci/run`) from a fresh clone with an empty HOME: passed on commit
   `2b0b5d4` in 617 s.
 
 Open:
-- Clock nets are routed in the same detailed routing pass as the signals and
-  are not held fixed through the routed repair. In the release run the
-  repair's routing left two clock nets open where it had taken the
-  double-width rule off, and the ECO stage found them in the extracted SPEF
-  and routed them again (`runs/17_release.rst`). The flow relies on that
-  stage and on the own open-net check.
+- Clock nets held after detailed routing (`doc/floorplan.rst`, Clock routing;
+  `runs/20_clock_routing.rst`): the routed repair and the ECO stage lock every
+  clock cell, keep repair off the tree and the registers' sizes, and route
+  around the clock nets held as fixed shapes with their rule's spacing. The
+  rule is no longer taken off. `make clock-wiring` compares every clock net's
+  wire, pins and rule stage by stage and measures the rule's widths and
+  spacing. It is one of the own checks and was seen failing on the databases
+  of run `release_1_0`. No run of this flow has reached the final database
+  yet.
+- Release 1.1: no clean `make signoff` of the current flow has run. The views
+  committed in `views/` come from run `clock_first`, a clock-first routing
+  that was dropped, so they do not equal a rebuild of this flow.
+- The clock nets are routed in the same detailed routing pass as the signals.
+  A clock routing pass ahead of the signals was tried and left a signal
+  routing that did not converge (`runs/20_clock_routing.rst`).
+- While the clock nets are held, the router marks spacing between the special
+  boxes of one clock net, which it cannot repair. The stages count those
+  markers apart and stop only on markers that involve another net, and the
+  router's passes are capped at 8 in those sessions.
+- Three upper-tree clock nets that also drive a clock gate keep the default
+  rule, because the rule goes to nets whose loads are all buffers.
 - In the trial run `clock_taps` sign-off's LVS found one short that neither
   the router nor a KLayout connectivity trace of the GDS found. The cause is
-  not known. The trial `clock_taps_3` and the release run passed LVS.
-- The Liberty models hold `scan_mode` at 0, so they carry no arc on it and do
-  not describe the reset bypass of scan mode, and there are no shift-mode
-  models. The view check's test of the Liberty arcs against the port budgets
-  is a loose bound.
-- The freeze report counts a clock gate that the freeze reaches, not the
-  registers behind it.
+  not known. It has not recurred.
 - Mutant survivors 28 and 100 of the sign-off mutant check remain. Each is
   proved to change no port by `make mutant-proofs`, which is not part of CI.
 
@@ -126,7 +144,8 @@ the project's sign-off tool. `.ci/run` installs what is missing.
 | `make model`, `make cases` | sine tables and their SFDR check; the testbench cases |
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement |
 | `make gds` | scan stitching, clock tree, routing, routed repair, routed ECO, fill and GDS |
-| `make views` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC, and the view check; `make views-update` copies the committed ones into `views/` |
+| `make clock-wiring` | every clock net's wire, pins and rule in each stage after detailed routing against the routed stage, and the rule's widths and spacing in the final database |
+| `make views` | GDS, LEF, Liberty of both modes at three corners, netlist, SPEF and SDC, and the view check; `make views-update` copies the committed ones into `views/` |
 | `make signoff` | the GDS, the views, the own checks and the full sign-off run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 
 `build/` holds every output and is not committed. Set `THREADS` to pin the

@@ -208,8 +208,9 @@ but it ignores a special net's regular wire and destroys every wire when it
 writes its result. The session therefore takes each clock wire off its net,
 draws the same shapes (patches included) as special stripes, and puts the wire
 back afterwards. The router keeps only its default spacing from fixed shapes,
-so each rule net's Metal4 and Metal5 shapes are drawn again, grown by the
-rule's extra 0.21 um. Pin access runs with the clock nets still regular, so
+so each rule net's Metal4 and Metal5 shapes get a frame of routing
+obstructions whose outer edge lies 0.21 um out, drawn as 0.2 um strips because
+a wider box would take the wide-metal spacing. Pin access runs with the clock nets still regular, so
 that the cells added by repair get access points, and the router then runs
 without its own pin access. The routed repair and the ECO stage stop if repair
 changes a clock net's pins, and the ECO stage stops on an open clock net.

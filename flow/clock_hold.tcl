@@ -146,12 +146,16 @@ proc hold_clock_nets {} {
     return $held
 }
 
-# Put the clock wires and rules back and make the nets regular again
+# Put the clock wires and rules back and make the nets regular again. The router writes
+# a wire on some held nets when it writes its result. That wire is dropped, and the
+# clock wiring check compares what is put back with the routed stage.
 proc release_clock_nets {} {
+    set dropped {}
     foreach {net wire rule} $::held_clock_nets {
         odb::dbNet_destroySWires $net
         if {[$net getWire] ne "NULL"} {
-            error "clock_hold: clock net [$net getName] got a wire while it was held"
+            lappend dropped [$net getName]
+            odb::dbWire_destroy [$net getWire]
         }
         if {$wire ne "NULL"} {
             odb::dbWire_attach $wire $net
@@ -166,6 +170,7 @@ proc release_clock_nets {} {
     }
     set ::held_clock_nets {}
     set ::held_obstructions {}
+    puts "clock_hold: the router wrote wires on [llength $dropped] held clock nets, dropped: [lrange $dropped 0 9]"
 }
 
 # Instances on a clock net: clock buffers, gates, diodes, registers and macros

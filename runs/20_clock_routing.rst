@@ -96,10 +96,36 @@ still buffer its data pin:
 The routed repair and the ECO stage (``5_4_route_eco``) route through
 ``route_with_clocks_held`` in ``flow/clock_hold.tcl``. It runs pin access with
 the clock nets regular, which gives the cells added by repair their access
-points, and then takes each clock net's wire off the net, draws its shapes (the
-router's patches included) as special stripes, takes a rule net's rule off and
-draws its Metal4 and Metal5 shapes again, grown by the rule's extra spacing of
-0.21 um. The router runs without its own pin access, and the wires and rules go
-back afterwards. The routed repair and the ECO stage stop if repair changes a
-clock net's pins, and the ECO stage stops on an open clock net instead of
+points, and then takes each clock net's wire off the net and draws its shapes
+(the router's patches included) as special stripes. A rule net's rule is taken
+off while it is held, and a frame of routing obstructions, drawn as 0.2 um
+strips whose outer edge lies 0.21 um out, keeps other nets at the rule's
+0.42 um. The router runs without its own pin access, and the wires and rules
+go back afterwards. The routed repair and the ECO stage stop if repair changes
+a clock net's pins, and the ECO stage stops on an open clock net instead of
 routing it again. The rule is no longer taken off before the routed repair.
+
+Markers inside a held clock net
+-------------------------------
+
+With the clock nets held, the router's first check of the routed release
+database already found 256 markers (run ``clock_hold_probe``, the routed
+database of this flow, which equals that of ``release_1_0``). 252 of them name
+one held clock net alone, such as
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+   	srcs: net:clk_smp_trunk_2_net
+   	bbox = (217.8600, 704.0200) - (218.2600, 704.2400) on Layer Metal5
+
+and the other four name a signal net and a rule net 0.275 um apart, the two
+rule spacing misses that ``flow/clock_wiring.py`` measures on that database.
+The 252 stayed through every pass, whether the rule's spacing was drawn as
+grown special boxes, as special frames or as obstructions, so they come from
+the held shapes of one net and not from the rule. The clock wire itself was
+clean when it was routed, and sign-off's DRC reads the final layout. The
+routing sessions therefore count the markers that involve only a held clock
+net apart (``held_route_violations``) and stop on any other, and cap the
+router at 8 passes, since it would spend its full count on markers it cannot
+repair. On the probe's report that count is 4, so the check fails there.

@@ -268,3 +268,19 @@ proc route_with_clocks_held {drc_report} {
     release_clock_nets
     set ::held_route_violations [held_route_violations $drc_report]
 }
+
+# Signal nets over the antenna ratio, and their repair. The clock nets are held meanwhile,
+# so that the checker skips them and no diode lands on a clock net after routing: the
+# clock's own diodes are placed in the detailed routing stage.
+proc signal_antennas {} {
+    hold_clock_nets
+    set count [check_antennas]
+    release_clock_nets
+    return $count
+}
+
+proc repair_signal_antennas {} {
+    hold_clock_nets
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    release_clock_nets
+}

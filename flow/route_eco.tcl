@@ -134,9 +134,9 @@ proc fill {} {
 fill
 route_with_clocks_held $report_dir/5_4_route_drc.rpt
 set round 0
-while {[check_antennas] > 0 && $round < 2} {
+while {[signal_antennas] > 0 && $round < 2} {
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    repair_signal_antennas
     check_placement
     fill
     route_with_clocks_held $report_dir/5_4_route_drc.rpt

@@ -123,9 +123,9 @@ route_with_clocks_held $report_dir/5_3_route_drc.rpt
 # Protect the gates that the routes leave over the antenna ratio and route those nets
 # again, for up to three rounds, because a rerouted net can break the rule once more
 set round 0
-while {[check_antennas] > 0 && $round < 3} {
+while {[signal_antennas] > 0 && $round < 3} {
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    repair_signal_antennas
     check_placement
     fill
     route_with_clocks_held $report_dir/5_3_route_drc.rpt

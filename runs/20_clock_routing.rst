@@ -129,3 +129,42 @@ routing sessions therefore count the markers that involve only a held clock
 net apart (``held_route_violations``) and stop on any other, and cap the
 router at 8 passes, since it would spend its full count on markers it cannot
 repair. On the probe's report that count is 4, so the check fails there.
+
+Run ``clock_held``
+------------------
+
+Run ``clock_held`` took the routed database of ``release_1_0`` (the same
+detailed routing stage) through the routed repair and the ECO stage of this
+flow, at 8 threads. The routed repair took 2,700 s, of which about 8 minutes in
+each of its three router sessions went to passes that could not clear the
+markers inside held clock nets. Its router sessions ended with no marker that
+involves another net:
+
+.. code-block:: text
+
+   route_repair: 91 nets changed by repair, 0 clock nets
+   clock_hold: 252 markers, 252 of them between the shapes of one held clock net alone
+   [INFO ANT-0002] Found 9 net violations.
+   clock_hold: 248 markers, 248 of them between the shapes of one held clock net alone
+   [INFO ANT-0002] Found 1 net violations.
+   route_repair: 0 violations left by the router
+   route_repair: 0 nets over the antenna ratio
+
+The clock wiring check then failed on the routed repair's database:
+
+.. code-block:: text
+
+   clock_wiring:              stage       nets    rewired rebuffered       open       rule     narrow    spacing
+   clock_wiring:          5_2_route       1810          -          -          0          -          0          -
+   clock_wiring:   5_3_route_repair       1810         11          3         11          0          0          0
+
+The antenna repair of that stage still checked the clock nets. The routed
+release database has three upper-tree clock nets over the antenna ratio
+(``clk_smp_L1_3_net``, ``clk_smp_L1_10_net`` and ``clk_smp_L1_13_net`` into
+``sg13g2_buf_4`` delay buffers). After the repair, eleven clock nets were
+open, three of them with a new diode, because the held clock nets are never
+routed again. The flow now
+places the antenna diodes in the detailed routing stage, which routes the
+clock nets, and the later stages check and repair antennas with the clock nets
+held, so that the checker skips them. That version has not been run to the
+final database.

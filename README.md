@@ -108,8 +108,10 @@ Open:
   rule is no longer taken off. `make clock-wiring` compares every clock net's
   wire, pins and rule stage by stage and measures the rule's widths and
   spacing. It is one of the own checks and was seen failing on the databases
-  of run `release_1_0`. No run of this flow has reached the final database
-  yet.
+  of run `release_1_0`. In run `clock_held` it failed too: the routed
+  repair's antenna repair put diodes on three clock nets and left eleven open.
+  The flow now places the clock's diodes in the detailed routing stage and
+  repairs antennas later with the clock nets held. That version has not run.
 - Release 1.1: no clean `make signoff` of the current flow has run. The views
   committed in `views/` come from run `clock_first`, a clock-first routing
   that was dropped, so they do not equal a rebuild of this flow.

@@ -45,3 +45,11 @@ clock_taps,2026-12-21,cf0d6a3,6_final,0.170,0.000,0.050,0,0,1408559,clock tree f
 clock_taps_2,2026-12-21,bda84d2+0.3 ns offset,5_1_grt,-0.670,-15.010,0.040,,,1402735,review fixes: no clone under 8 registers; one sg13g2_buf_16 after each gate; 256x32 taps 0.25 ns early; 512x32 0.3 ns ahead of its capture registers: 2.155/0.419 ns at the tree estimate and 2.184/0.455 at global route
 clock_taps_3,2026-12-21,bda84d2,6_final,0.180,0.000,0.030,0,0,1404368,as clock_taps_2 with the 512x32 offset 0.25 ns: 2.155/0.371 ns at the tree estimate 2.181/0.421 at global route and 2.214/0.448 final (own clock report PASS); 145 delay buffers; 2 clock nets reopened by the routed repair and rerouted by the ECO; views committed from it
 release_1_0,2026-12-21,906b71a,signoff,0.311,0.000,0.061,0,0,1404368,make signoff THREADS=8 SIGNOFF_ARGS=--record in a fresh clone with an empty build/ (7379 s): SIGNOFF PASS with 30 checks and every own check passing; own clock report 2.214 ns insertion and 0.448 ns skew; views equal to the committed ones; IR 0.098%; 60.6 mW; 29/30 and 19/20 mutants
+shift_views,2026-12-21,6f12aeb+views,views,,,,,,,make views on the final database of release_1_0 with shift-mode Liberty at three corners; functional models found to carry the clock pin's sg13g2_buf_4 and the 10 fF load; view check seen failing with one shift arc removed and one tied to the wrong clock
+port_timing,2026-12-21,6f12aeb+views,views,,,,,,,view check compares every budgeted arc with the port's own timing in the writing session: model less timing +0.009 to +0.024 ns on inputs and -0.021 to +0.033 ns on outputs; tolerance 0.05 and 0.08 ns; seen failing on six arcs moved by 0.2 ns
+freeze_coverage,2026-12-21,6f12aeb+report,6_final,,,,,,,freeze report on the final database of release_1_0: 1176 listed measurement registers all frozen (2 direct and 1174 behind 18 frozen gates); seen failing with one wideband gate's enable tied high (24 bits of power_sum)
+clock_hold_trials,2026-12-21,6f12aeb+flow,5_3_route,,,,,,,clock-only routing from the global route of release_1_0 (0 violations in 3 min) then signal routing with the clock nets held: DRT-0218 with guides; DRT-0300 with stale access points; special boxes of no shape type extended; 12158/5409/5190 violations after passes 0 to 2
+clock_first,2026-12-21,cdd129f,signoff,0.230,0.000,0.050,0,,,clock-first routing with each held clock net carrying a copy of its wire: router 0 violations but the copies were not seen; sign-off failed routing with 6713 clock-to-signal shorts and grid with 14 unconnected diode supply pins; views committed from it in b95c734 and since obsolete
+clock_first_stripes,2026-12-21,eb9b572-,5_3_route,,,,,,,clock-first routing with the clock nets held as special stripes after one pin access for every pin: 16507 and 5104 violations after passes 0 and 1 (3269 Metal2 shorts); stopped; clock-first routing dropped
+clock_hold_probe,2026-12-21,eb9b572,5_2_route,,,,,,,one router pass on the routed database of release_1_0 with the clock nets held: 256 markers of which 252 name one held clock net alone and 4 are the two rule-spacing misses (0.275 um) of that database
+clock_held,2026-12-21,f6f9e12,5_4_route_eco,0.160,0.000,0.040,0,0,,routed database of release_1_0 through the routed repair (2700 s) and ECO with the clock nets held: 0 router markers beyond those inside held clock nets; clock wiring failed at the routed repair: 11 clock nets open and 3 with a diode from the antenna repair

@@ -52,4 +52,4 @@ clock_hold_trials,2026-12-21,6f12aeb+flow,5_3_route,,,,,,,clock-only routing fro
 clock_first,2026-12-21,cdd129f,signoff,0.230,0.000,0.050,0,,,clock-first routing with each held clock net carrying a copy of its wire: router 0 violations but the copies were not seen; sign-off failed routing with 6713 clock-to-signal shorts and grid with 14 unconnected diode supply pins; views committed from it in b95c734 and since obsolete
 clock_first_stripes,2026-12-21,eb9b572-,5_3_route,,,,,,,clock-first routing with the clock nets held as special stripes after one pin access for every pin: 16507 and 5104 violations after passes 0 and 1 (3269 Metal2 shorts); stopped; clock-first routing dropped
 clock_hold_probe,2026-12-21,eb9b572,5_2_route,,,,,,,one router pass on the routed database of release_1_0 with the clock nets held: 256 markers of which 252 name one held clock net alone and 4 are the two rule-spacing misses (0.275 um) of that database
-clock_held,2026-12-21,f6f9e12,5_4_route_eco,0.160,0.000,0.040,0,0,,routed database of release_1_0 through the routed repair (2700 s) and ECO with the clock nets held: 0 router markers beyond those inside held clock nets; clock wiring failed at the routed repair: 11 clock nets open and 3 with a diode from the antenna repair
+clock_held,2026-12-21,f6f9e12,5_4_route_eco,0.160,0.000,0.040,0,,,routed database of release_1_0 through the routed repair (2700 s) and ECO with the clock nets held: 0 router markers beyond those inside held clock nets; clock wiring failed at the routed repair: 11 clock nets open and 3 with a diode from the antenna repair

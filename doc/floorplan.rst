@@ -143,19 +143,20 @@ and 0.21 um spacing. The nets that end at registers and macro clock pins use
 the default rule. ``flow/global_route.tcl`` sets the rule by query (every clock
 net whose loads are all buffers) before the last global route, and the router
 keeps its widths and spacing from then on. The table gives each class of net
-as routed in run ``clock_first``, from ``make clock-wiring``. The trunk row
-includes the two nets of ``clk_cfg`` from its pin to its root buffer's output.
-Capacitance is that of the slow-corner SPEF, coupling included, and the
-coupling column is the part of it to other nets.
+as routed in the detailed routing stage of run ``release_1_0`` (the same
+routing as this flow's), from ``flow/clock_wiring.py`` with that stage's
+extracted SPEF. The trunk row includes the two nets of ``clk_cfg`` from its pin
+to its root buffer's output. Capacitance is that of the slow-corner SPEF,
+coupling included, and the coupling column is the part of it to other nets.
 
 ==============  ====  =======  ==========  =========  ===========  ===========  ========
 Class           Nets  On rule  Length um   Longest    On Metal4/5  Cap each fF  Coupling
 ==============  ====  =======  ==========  =========  ===========  ===========  ========
-Trunk           8     8        2,791       932 um     99%          37.4         0%
-Upper tree      18    15       14,079      2,289 um   99%          94.1         5%
-Gate outputs    60    60       784         73 um      47%          1.8          14%
-Below taps      375   375      65,932      646 um     93%          21.7         3%
-Leaves          1349  0        132,759     771 um     13%          15.1         32%
+Trunk           8     8        2,797       936 um     99%          39.4         0%
+Upper tree      18    15       14,025      2,286 um   99%          98.7         6%
+Gate outputs    60    60       789         73 um      45%          2.1          22%
+Below taps      375   375      65,943      641 um     92%          22.3         4%
+Leaves          1349  0        133,299     773 um     13%          16.2         35%
 ==============  ====  =======  ==========  =========  ===========  ===========  ========
 
 The platform gives Metal4 0.63 ohm and 0.17 fF per um at the default width,
@@ -172,7 +173,7 @@ sees, so the doubled spacing keeps their coupling low.
 
 Three of the upper tree's nets also drive a clock gate directly, so not all
 of their loads are buffers and they keep the default rule. Their coupling is
-inside the upper tree's 5%.
+inside the upper tree's 6%.
 
 The gate outputs are short (a gate drives one ``sg13g2_buf_16`` beside it), so
 the rule adds nothing to their delay. The gate (``sg13g2_slgcp_1``) is the

@@ -150,20 +150,39 @@ involves another net:
    route_repair: 0 violations left by the router
    route_repair: 0 nets over the antenna ratio
 
-The clock wiring check then failed on the routed repair's database:
+The ECO stage (817 s) found no open net in its SPEF and routed ten nets again,
+and the final stage timed the flow's own extraction at +0.160 ns setup (slow)
+and +0.040 ns hold (fast). The clock wiring check (``make clock-wiring``) and
+the clock report gave:
 
 .. code-block:: text
 
    clock_wiring:              stage       nets    rewired rebuffered       open       rule     narrow    spacing
    clock_wiring:          5_2_route       1810          -          -          0          -          0          -
-   clock_wiring:   5_3_route_repair       1810         11          3         11          0          0          0
+   clock_wiring:   5_3_route_repair       1810         11          3         11          0          0          -
+   clock_wiring:      5_4_route_eco       1810         11          3         11          0          0          -
+   clock_wiring:            6_final       1810         11          3         11          0          0          0
+   clock_wiring: FAIL, 86 findings
+
+   clock_report: stage               insertion_ns  skew_ns  change_ns
+   clock_report: 5_2_route                 2.205    0.433
+   clock_report: 5_3_route_repair          2.203    0.452  -0.002 +0.019
+   clock_report: 6_final                   2.203    0.452  +0.000 +0.000
+
+No rule changed, every rule net kept its width, and the final database has no
+rule spacing miss: the routed repair rerouted the two signal nets that the
+detailed routing had left 0.275 um from a rule net. Insertion delay and skew
+moved less than 20 ps from the detailed routing on (release 1.0: 2.214 ns and
+0.448 ns).
 
 The antenna repair of that stage still checked the clock nets. The routed
 release database has three upper-tree clock nets over the antenna ratio
 (``clk_smp_L1_3_net``, ``clk_smp_L1_10_net`` and ``clk_smp_L1_13_net`` into
-``sg13g2_buf_4`` delay buffers). After the repair, eleven clock nets were
-open, three of them with a new diode, because the held clock nets are never
-routed again. The flow now
+``sg13g2_buf_4`` delay buffers). After the repair, eleven clock nets had
+another wire than at the detailed routing, three of them with a new diode, and
+the check found all eleven open, because the held clock nets are never routed
+again. The ECO stage's SPEF open check did not report them, and this
+disagreement was not looked into. The flow now
 places the antenna diodes in the detailed routing stage, which routes the
 clock nets, and the later stages check and repair antennas with the clock nets
 held, so that the checker skips them. That version has not been run to the

@@ -418,7 +418,8 @@ You run the proofs of survivors 28 and 100 with::
 
     make mutant-proofs
 
-The target is not part of CI. For each run, ``tests/formal/make_mutant.py``
+The target is not part of CI, but ``make signoff`` runs it among its own
+checks and fails when a proof fails or is not decided. For each run, ``tests/formal/make_mutant.py``
 copies the files of ``rtl/`` that the mutant touches into
 ``build/formal/copies/`` and makes the change there under a new module name.
 It refuses a line that no longer holds the text it expects, so an edit of the

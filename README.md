@@ -110,8 +110,11 @@ Open:
   spacing. It is one of the own checks and was seen failing on the databases
   of run `release_1_0`. In run `clock_held` it failed too: the routed
   repair's antenna repair put diodes on three clock nets and left eleven open.
-  The flow now places the clock's diodes in the detailed routing stage and
-  repairs antennas later with the clock nets held. That version has not run.
+  No rule changed, every rule net kept its width and spacing in the final
+  database, and insertion and skew stayed within 20 ps of the detailed
+  routing (2.203 ns and 0.452 ns in the own clock report). The flow now places
+  the clock's diodes in the detailed routing stage and repairs antennas later
+  with the clock nets held. That version has not run.
 - Release 1.1: no clean `make signoff` of the current flow has run. The views
   committed in `views/` come from run `clock_first`, a clock-first routing
   that was dropped, so they do not equal a rebuild of this flow.
@@ -126,9 +129,11 @@ Open:
   rule, because the rule goes to nets whose loads are all buffers.
 - In the trial run `clock_taps` sign-off's LVS found one short that neither
   the router nor a KLayout connectivity trace of the GDS found. The cause is
-  not known. It has not recurred.
+  not known. It did not recur in the release run, and no run since has
+  reached sign-off's LVS.
 - Mutant survivors 28 and 100 of the sign-off mutant check remain. Each is
-  proved to change no port by `make mutant-proofs`, which is not part of CI.
+  proved to change no port by `make mutant-proofs`, which `make signoff` runs
+  and CI does not.
 
 ## Using the repository
 

@@ -98,7 +98,7 @@ Closed:
   freeze coverage and slack per unit, SRAM read paths, clock wiring, mutant
   proofs, open nets in the final SPEF, the floorplan, and the view check.
 - CI (`.ci/run`) from a fresh clone with an empty HOME: passed on commit
-  `2b0b5d4` in 617 s.
+  `d9e3ece` in 514 s (the commits after it change only documents).
 
 Open:
 - Clock nets held after detailed routing (`doc/floorplan.rst`, Clock routing;

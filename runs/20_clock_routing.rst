@@ -185,5 +185,20 @@ again. The ECO stage's SPEF open check did not report them, and this
 disagreement was not looked into. The flow now
 places the antenna diodes in the detailed routing stage, which routes the
 clock nets, and the later stages check and repair antennas with the clock nets
-held, so that the checker skips them. That version has not been run to the
-final database.
+held, so that the checker skips them.
+
+Run ``clock_diodes`` ran the detailed routing stage of that version (commit
+``2a067a1``) in a flow folder of its own, from synthesis on. It took 2,487 s.
+Three rounds of diodes (9, 4 and 1) left no net over the antenna ratio and no
+router violation, and every clock net was connected on its rule's widths, with
+the same two rule spacing misses as the release's routing, which the routed
+repair reroutes:
+
+.. code-block:: text
+
+   detail_route: 0 violations left by the router
+   [INFO ANT-0002] Found 0 net violations.
+   detail_route: 0 nets over the antenna ratio after 3 rounds of diodes
+   clock_wiring:          5_2_route       1810          0          0          0          0          0          2
+
+The routed repair, the ECO stage and the views of that version have not run.

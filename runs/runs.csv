@@ -53,3 +53,4 @@ clock_first,2026-12-21,cdd129f,signoff,0.230,0.000,0.050,0,,,clock-first routing
 clock_first_stripes,2026-12-21,eb9b572-,5_3_route,,,,,,,clock-first routing with the clock nets held as special stripes after one pin access for every pin: 16507 and 5104 violations after passes 0 and 1 (3269 Metal2 shorts); stopped; clock-first routing dropped
 clock_hold_probe,2026-12-21,eb9b572,5_2_route,,,,,,,one router pass on the routed database of release_1_0 with the clock nets held: 256 markers of which 252 name one held clock net alone and 4 are the two rule-spacing misses (0.275 um) of that database
 clock_held,2026-12-21,f6f9e12,5_4_route_eco,0.160,0.000,0.040,0,,,routed database of release_1_0 through the routed repair (2700 s) and ECO with the clock nets held: 0 router markers beyond those inside held clock nets; clock wiring failed at the routed repair: 11 clock nets open and 3 with a diode from the antenna repair
+clock_diodes,2026-12-21,2a067a1,5_2_route,,,,,0,,detailed routing with the clock's antenna diodes placed in that stage (3 rounds: 9 4 1 diodes) in a flow folder of its own from synthesis: 0 router violations and 0 antenna nets in 2487 s; every clock net connected on its rule's widths; 2 rule spacing misses as in release_1_0 left for the routed repair; later stages not run

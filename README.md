@@ -114,7 +114,8 @@ Open:
   database, and insertion and skew stayed within 20 ps of the detailed
   routing (2.203 ns and 0.452 ns in the own clock report). The flow now places
   the clock's diodes in the detailed routing stage and repairs antennas later
-  with the clock nets held. That version has not run.
+  with the clock nets held. Its detailed routing stage ran clean, with no net
+  over the antenna ratio (run `clock_diodes`); its later stages have not run.
 - Release 1.1: no clean `make signoff` of the current flow has run. The views
   committed in `views/` come from run `clock_first`, a clock-first routing
   that was dropped, so they do not equal a rebuild of this flow.

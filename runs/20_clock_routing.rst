@@ -173,7 +173,7 @@ No rule changed, every rule net kept its width, and the final database has no
 rule spacing miss: the routed repair rerouted the two signal nets that the
 detailed routing had left 0.275 um from a rule net. Insertion delay and skew
 moved less than 20 ps from the detailed routing on (release 1.0: 2.214 ns and
-0.448 ns).
+0.448 ns). ``runs/routed_clock_held.png`` is the final layout of this run.
 
 The antenna repair of that stage still checked the clock nets. The routed
 release database has three upper-tree clock nets over the antenna ratio

@@ -118,7 +118,10 @@ Open:
   over the antenna ratio (run `clock_diodes`); its later stages have not run.
 - Release 1.1: no clean `make signoff` of the current flow has run. The views
   committed in `views/` come from run `clock_first`, a clock-first routing
-  that was dropped, so they do not equal a rebuild of this flow.
+  that was dropped, so they do not equal a rebuild of this flow. Both misses
+  stand in `signoff/pending`. The latest routed layout is that of run
+  `clock_held` (`runs/routed_clock_held.png`); the picture above is release
+  1.0's.
 - The clock nets are routed in the same detailed routing pass as the signals.
   A clock routing pass ahead of the signals was tried and left a signal
   routing that did not converge (`runs/20_clock_routing.rst`).

@@ -3,8 +3,9 @@
 # while the router counted no violation of its own: its resistor network falls into pieces
 # (flow/spef_opens.py, run clean_signoff_2). This stage destroys the wires of such signal
 # nets and routes them again, and buffers the nets that the routed wires still bring within
-# 10% of a slew or capacitance limit (one net at 318 fF in that run). A clock net is never
-# routed again here: an open clock net stops the stage.
+# 10% of a slew or capacitance limit (one net at 318 fF in that run). Nets of two pins or
+# more without any wire are open too, since extraction leaves them out of the SPEF. A clock
+# net is never routed again here: an open clock net stops the stage.
 set stage_input 5_3_route_repair.odb
 source $::env(FLOW_SRC)/corners.tcl
 set ::clock_tree_built 1
@@ -30,6 +31,19 @@ foreach {corner file} [write_corner_spefs $::env(FLOW_DIR)/5_3_route_repair.spef
 slack_table route_eco_before
 save_clock_spread 5_3_route_repair
 
+# Nets with two pins or more that carry no wire; supply and special nets are left out
+proc unwired_nets {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
 # Nets whose extracted resistor network does not join all their pins: open nets
 set opens_text [exec python3 $::env(FLOW_SRC)/spef_opens.py $::env(FLOW_DIR)/5_3_route_repair.spef]
 set open_nets {}
@@ -43,6 +57,16 @@ foreach line [split $opens_text "\n"] {
         lappend open_nets $net
     } elseif {[string match "spef_opens:*" $line]} {
         puts "route_eco: $line"
+    }
+}
+# A net with no wire at all is not written to the SPEF, so the database is asked for those:
+# every net with two pins or more and no wire is open too (run clock_held left eleven
+# clock nets so, which the SPEF did not show)
+set unwired_nets [unwired_nets $block]
+puts "route_eco: [llength $unwired_nets] nets of two pins or more without a wire: [lmap net $unwired_nets {$net getName}]"
+foreach net $unwired_nets {
+    if {$net ni $open_nets} {
+        lappend open_nets $net
     }
 }
 puts "route_eco: [llength $open_nets] open nets: [lmap net $open_nets {$net getName}]"

@@ -181,8 +181,12 @@ release database has three upper-tree clock nets over the antenna ratio
 ``sg13g2_buf_4`` delay buffers). After the repair, eleven clock nets had
 another wire than at the detailed routing, three of them with a new diode, and
 the check found all eleven open, because the held clock nets are never routed
-again. The ECO stage's SPEF open check did not report them, and this
-disagreement was not looked into. The flow now
+again. The ECO stage's SPEF open check did not report them: the eleven nets had
+no wire at all in the repaired database, and extraction writes no ``*D_NET`` for
+a net without wire, so ``flow/spef_opens.py`` never saw them. Since commit
+``833a478`` the ECO stage also counts every net of two pins or more without a
+wire as open; on that run's repaired database it lists all eleven, and on
+release 1.0's repaired and final databases none. The flow now
 places the antenna diodes in the detailed routing stage, which routes the
 clock nets, and the later stages check and repair antennas with the clock nets
 held, so that the checker skips them.
@@ -201,4 +205,43 @@ repair reroutes:
    detail_route: 0 nets over the antenna ratio after 3 rounds of diodes
    clock_wiring:          5_2_route       1810          0          0          0          0          0          2
 
-The routed repair, the ECO stage and the views of that version have not run.
+Run ``clock_wiring_fixed`` took that folder on through the routed repair, the
+ECO stage, the final stage and the views, with the flow of commit ``833a478``
+at 8 threads. The routed repair (2,081 s) buffered 22 nets near their limits
+(41 buffers) and changed 92 nets, none of them a clock net. Each held routing
+left only the 257 markers that lie between the shapes of one held clock net,
+and no net over the antenna ratio. The ECO stage (1,909 s) found no open net,
+in the SPEF or without a wire, buffered 4 nets (9 buffers) and routed 13 nets
+again. The own checks on its databases:
+
+.. code-block:: text
+
+   route_eco: spef_opens: 0 of 45482 nets open
+   route_eco: 0 nets of two pins or more without a wire:
+   route_eco: 0 open clock nets
+   final: slow   setup     0.160      0.000         0
+   final: fast   hold      0.050      0.000         0
+
+   clock_wiring:              stage       nets    rewired rebuffered       open       rule     narrow    spacing
+   clock_wiring:          5_2_route       1810          -          -          0          -          0          -
+   clock_wiring:   5_3_route_repair       1810          0          0          0          0          0          -
+   clock_wiring:      5_4_route_eco       1810          0          0          0          0          0          -
+   clock_wiring:            6_final       1810          0          0          0          0          0          0
+   clock_wiring: PASS
+
+   clock_report: stage               insertion_ns  skew_ns  change_ns
+   clock_report: 5_2_route                 2.209    0.436
+   clock_report: 5_3_route_repair          2.214    0.441  +0.005 +0.005
+   clock_report: 6_final                   2.214    0.441  +0.000 +0.000
+
+No clock net was rewired, rebuffered, opened or taken off its rule after the
+detailed routing, and the two rule spacing misses of the detailed routing were
+gone in the final database. The view check, the freeze report, the SRAM path
+report and the scan shift of all eight chains passed on this folder. Its views
+are those committed in ``eb7ef18``. The sign-off command on this folder (``signoff run signoff/pointer_agc.toml
+-D flow_dir=build/flow2 -j 6``, with the views of ``eb7ef18``) gave ``SIGNOFF
+PASS pointer_agc: 31 passed``, LVS and DRC included, with setup +0.298 ns and
+hold +0.069 ns. This is not a run of record: the folder was built by more than
+one ``make``. The release run (``runs/21_release_1_1.rst``) builds the same flow
+from an empty folder.
+

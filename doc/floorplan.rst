@@ -103,8 +103,9 @@ From the centre, two buffers at (564, 706) and (1,460, 703) um each drive 8 of
 the 16 first-level buffers, each of which drives 5 taps or gates. Every tap and
 gate is thus 7 buffers from the clock pin, not counting its delay buffers. The
 figures below are those of run ``clock_taps_3`` at the tree stage, with
-estimated wires, at the slow corner with the 5% late derate. The release run
-``release_1_0`` built the same tree, with the same figures.
+estimated wires, at the slow corner with the 5% late derate. The release runs
+``release_1_0`` and ``release_1_1`` built the same tree, with the same figures:
+their databases after the tree's repair are the same file byte for byte.
 
 ==============================  =====================================
 Point of the upper tree         Estimated arrival at its output
@@ -143,20 +144,20 @@ and 0.21 um spacing. The nets that end at registers and macro clock pins use
 the default rule. ``flow/global_route.tcl`` sets the rule by query (every clock
 net whose loads are all buffers) before the last global route, and the router
 keeps its widths and spacing from then on. The table gives each class of net
-as routed in the detailed routing stage of run ``release_1_0`` (the same
-routing as this flow's), from ``flow/clock_wiring.py`` with that stage's
-extracted SPEF. The trunk row includes the two nets of ``clk_cfg`` from its pin
+as routed in run ``release_1_1``, from ``flow/clock_wiring.py`` on its final
+database with the slow-corner SPEF. The clock wiring there is that of the
+detailed routing stage, which no later stage changed in that run. The trunk row includes the two nets of ``clk_cfg`` from its pin
 to its root buffer's output. Capacitance is that of the slow-corner SPEF,
 coupling included, and the coupling column is the part of it to other nets.
 
 ==============  ====  =======  ==========  =========  ===========  ===========  ========
 Class           Nets  On rule  Length um   Longest    On Metal4/5  Cap each fF  Coupling
 ==============  ====  =======  ==========  =========  ===========  ===========  ========
-Trunk           8     8        2,797       936 um     99%          39.4         0%
-Upper tree      18    15       14,025      2,286 um   99%          98.7         6%
-Gate outputs    60    60       789         73 um      45%          2.1          22%
+Trunk           8     8        2,797       936 um     99%          39.5         1%
+Upper tree      18    15       14,087      2,286 um   98%          99.9         6%
+Gate outputs    60    60       789         73 um      45%          2.1          23%
 Below taps      375   375      65,943      641 um     92%          22.3         4%
-Leaves          1349  0        133,299     773 um     13%          16.2         35%
+Leaves          1349  0        133,295     773 um     13%          16.2         35%
 ==============  ====  =======  ==========  =========  ===========  ===========  ========
 
 The platform gives Metal4 0.63 ohm and 0.17 fF per um at the default width,
@@ -214,7 +215,12 @@ obstructions whose outer edge lies 0.21 um out, drawn as 0.2 um strips because
 a wider box would take the wide-metal spacing. Pin access runs with the clock nets still regular, so
 that the cells added by repair get access points, and the router then runs
 without its own pin access. The routed repair and the ECO stage stop if repair
-changes a clock net's pins, and the ECO stage stops on an open clock net.
+changes a clock net's pins, and the ECO stage stops on an open clock net,
+whether its extracted network falls apart or it has no wire at all. The clock
+nets' antenna diodes are placed in the detailed routing stage, in up to three
+rounds of repair and routing, and the later stages check and repair antennas
+with the clock nets held, so that no diode lands on a clock net after it is
+routed.
 ``flow/clock_wiring.py`` compares every clock net's wire, pins and rule in each
 later stage with the detailed routing stage and measures the rule's widths and
 spacing in the final database.

@@ -8,8 +8,9 @@ with six two-port SRAM macros inside. It runs almost entirely on ``clk_smp``
 in your chip. The behaviour at the ports and the registers is given in the
 Pointer-AGC interface description.
 
-The views of record come from commit ``906b71a`` and were rebuilt and signed
-off in run ``release_1_0`` (``runs/17_release.rst``).
+The views of record come from commit ``eb7ef18`` and were rebuilt and signed
+off in run ``release_1_1`` (``runs/21_release_1_1.rst``). Release 1.0's views
+(commit ``906b71a``, run ``release_1_0``) are superseded.
 
 
 Views
@@ -160,24 +161,23 @@ sample timing against it. Use the figures below, or the ``min_clock_tree_path`` 
 ``max_clock_tree_path`` arcs of the Liberty models, in your own balancing.
 
 ==========================================  =======  ===========================
-``clk_smp`` at the slow corner              Limit    Run ``release_1_0``
+``clk_smp`` at the slow corner              Limit    Run ``release_1_1``
 ==========================================  =======  ===========================
 Insertion delay, latest register            2.7 ns   2.214 ns
-Skew, own clock report                      0.6 ns   0.448 ns
-Mean arrival at the registers (sign-off)             1.981 ns
+Skew, own clock report                      0.6 ns   0.441 ns
+Mean arrival at the registers (sign-off)             1.989 ns
 ==========================================  =======  ===========================
 
-The mean arrival was 1.290 ns at the typical corner and 0.901 ns at the fast
+The mean arrival was 1.294 ns at the typical corner and 0.905 ns at the fast
 corner. The skew counts every register and the 12 macro clock pins. The macros
-are clocked on purpose ahead of the registers (the 256x32 macros by about
-0.25 ns, the 512x32 by 0.25 ns against its own capture registers), so the
-registers alone spread over 0.235 ns (1.979 to 2.214 ns).
+are clocked on purpose ahead of the registers (their clock pins at 1.772 to
+1.922 ns), so the registers alone spread over 0.228 ns (1.986 to 2.214 ns).
 
 ``clk_cfg`` runs at up to 40 MHz and has no phase or frequency relation to
 ``clk_smp``. Do not balance the two clocks against each other. Every
 crossing goes through the block's own synchronizers and held registers, and
 the block's constraints bound each crossing to one sample period. The mean
-``clk_cfg`` arrival at the slow corner was 0.883 ns in run ``release_1_0``. In scan shift both clocks run at 25 MHz.
+``clk_cfg`` arrival at the slow corner was 0.884 ns in run ``release_1_1``. In scan shift both clocks run at 25 MHz.
 
 ``rst_smp_n`` and ``rst_cfg_n`` are active low. You may assert each one at any
 time, without a clock. The block releases each through a two-flop
@@ -281,16 +281,16 @@ constraints' 10 fF on every output. It writes the worst slack of each port
 against each clock into the ``.ports`` file beside the model. The slack of
 each relation above must lie within the tolerance below of the slack in that
 file, so an arc that is wrong in either direction fails. The differences come
-from the six models written from the final database of run ``release_1_0``
-(run ``port_timing``), in ns, model less timing. The shift models give the
+from the six models written from the final database of run ``release_1_1``,
+in ns, model less timing. The shift models give the
 same figures as the functional ones.
 
 ============  =================  =================  =================  =========
 Check         Slow               Typical            Fast               Tolerance
 ============  =================  =================  =================  =========
-Input setup   +0.017 to +0.021   +0.012 to +0.022   +0.009 to +0.015   0.05
-Input hold    +0.018 to +0.024   +0.014 to +0.024   +0.011 to +0.017   0.05
-Output        -0.019 to +0.033   -0.021 to +0.017   -0.014 to +0.008   0.08
+Input setup   +0.017 to +0.029   +0.012 to +0.017   +0.009 to +0.017   0.05
+Input hold    +0.018 to +0.032   +0.014 to +0.019   +0.011 to +0.018   0.05
+Output        -0.026 to +0.033   -0.015 to +0.017   -0.016 to +0.008   0.08
 ============  =================  =================  =================  =========
 
 The inputs lie above the timing by a fixed amount for each corner and clock,
@@ -308,28 +308,27 @@ of 0, and not on the model's arc.
 The fast models give the hold that each input needs at the block's pin after
 the clock edge there. A budget minimum of 0 leaves M - U_hold - H of it to
 your own path. The figures below come from the fast functional model of run
-``shift_views``, written from the final database of run ``release_1_0``. The
-shift models give the same holds.
+``release_1_1``. The shift models give the same holds.
 
 ============================  ========  ==============  ===================
 Inputs                        Clock     Hold at pin     Left by the budget
 ============================  ========  ==============  ===================
-``smp_data``                  clk_smp   0.654 ns        0.178 ns
-``smp_valid``                 clk_smp   0.608 ns        0.224 ns
-``rpt_ready``                 clk_smp   0.472 ns        0.359 ns
-``bist_start``                clk_smp   0.643 ns        0.189 ns
-``scan_in`` bits 0 to 6       clk_smp   0.653 ns        0.179 ns
-``scan_en``                   clk_smp   0.607 ns        0.224 ns
+``smp_data``                  clk_smp   0.659 ns        0.176 ns
+``smp_valid``                 clk_smp   0.612 ns        0.223 ns
+``rpt_ready``                 clk_smp   0.473 ns        0.362 ns
+``bist_start``                clk_smp   0.648 ns        0.187 ns
+``scan_in`` bits 0 to 6       clk_smp   0.655 ns        0.180 ns
+``scan_en``                   clk_smp   0.613 ns        0.222 ns
 ``reg_req``                   clk_cfg   0.130 ns        0.192 ns
-``reg_write``                 clk_cfg   0.014 ns        0.308 ns
-``reg_addr``                  clk_cfg   -0.019 ns       0.341 ns
-``reg_wdata``                 clk_cfg   0.012 ns        0.311 ns
-``scan_in[7]``                clk_cfg   -0.012 ns       0.334 ns
+``reg_write``                 clk_cfg   0.014 ns        0.309 ns
+``reg_addr``                  clk_cfg   -0.022 ns       0.344 ns
+``reg_wdata``                 clk_cfg   0.012 ns        0.310 ns
+``scan_in[7]``                clk_cfg   -0.050 ns       0.372 ns
 ``scan_en``                   clk_cfg   -0.291 ns       0.613 ns
 ============================  ========  ==============  ===================
 
-The mean register arrival M of that model is 0.8815 ns for ``clk_smp`` and
-0.3722 ns for ``clk_cfg``. It lies below sign-off's figures under Clocks and
+The mean register arrival M of that model is 0.8851 ns for ``clk_smp`` and
+0.3724 ns for ``clk_cfg``. It lies below sign-off's figures under Clocks and
 resets because sign-off counts the ``sg13g2_buf_4`` that drives the clock pin
 in the block's constraints.
 
@@ -344,7 +343,7 @@ block's TopMetal1 stripes. The block's sign-off took its stripes as ideal
 supplies.
 
 =====================================  =====  ===============================
-Figure                                 Limit  Run ``release_1_0``
+Figure                                 Limit  Run ``release_1_1``
 =====================================  =====  ===============================
 Static IR drop, ``VDD``, estimate      3%     0.087% (1.04 mV)
 Static IR drop, ``VSS``, estimate      3%     0.098% (1.17 mV)
@@ -380,7 +379,7 @@ Pin            Value  Effect
 =============  =====  =========================================================
 
 =======  ===============  ================  ========  ============================
-Chain    Input            Output            Clock     Length in ``release_1_0``
+Chain    Input            Output            Clock     Length in ``release_1_1``
 =======  ===============  ================  ========  ============================
 0 to 5   ``scan_in[i]``   ``scan_out[i]``   clk_smp   786 flops each
 6        ``scan_in[6]``   ``scan_out[6]``   clk_smp   785 flops
@@ -404,13 +403,13 @@ release that comes shortly after a clock edge. Hold both resets high while the
 test clocks run, in shift and in capture. To reset the flops in scan mode,
 assert and release a reset with both clocks stopped, and release it at least
 the time below ahead of the next rising edge of its clock. The figures come
-from the shift models of run ``shift_views``.
+from the shift models of run ``release_1_1``.
 
 =============  ========  ==============  ==============
 Reset          Clock     Release, slow   Release, fast
 =============  ========  ==============  ==============
-``rst_smp_n``  clk_smp   3.554 ns        1.182 ns
-``rst_cfg_n``  clk_cfg   0.319 ns        0.086 ns
+``rst_smp_n``  clk_smp   3.543 ns        1.176 ns
+``rst_cfg_n``  clk_cfg   0.329 ns        0.089 ns
 =============  ========  ==============  ==============
 
 ``rst_smp_n`` also reaches the register port as data in the ``clk_cfg``

@@ -345,8 +345,8 @@ port, which the proofs below show. The third changes one ``STATUS`` bit in a
 single cycle, which the interface description fixes and the ``bist`` run
 checks. A mutant check of sign-off (``--only mutants``) with this bench on the
 same RTL catches 94 in the ``bist`` run, and 28 and 100 still survive. The
-release run ``release_1_0`` caught 29 of 30 mutants and 19 of 20 control
-mutants, with 28 and 100 as its survivors.
+release runs ``release_1_0`` and ``release_1_1`` each caught 29 of 30 mutants
+and 19 of 20 control mutants, with 28 and 100 as their survivors.
 
 ========  ====================================  =================================  ===============================
 Survivor  Place                                 Mutation                           Verdict
@@ -507,8 +507,8 @@ table is missing or cannot be read. It also gives, per unit, the worst slack of
 any path into the frozen gates' enables and into the directly frozen registers
 (slow setup, fast hold), and the worst slack of the freeze enable and the
 sample bus at both corners. A negative slack, or a frozen pin without a timed
-path, fails the report too. On the release database (run ``release_1_0``) it
-counted these registers:
+path, fails the report too. On the release databases (runs ``release_1_0``
+and ``release_1_1``) it counted the same registers:
 
 =================  =====  ======  =====  ================  =======
 Unit               Gates  Direct  Gated  Listed registers  Missing

@@ -56,3 +56,4 @@ clock_held,2026-12-21,f6f9e12,5_4_route_eco,0.160,0.000,0.040,0,,,routed databas
 clock_diodes,2026-12-21,2a067a1,5_2_route,,,,,0,,detailed routing with the clock's antenna diodes placed in that stage (3 rounds: 9 4 1 diodes) in a flow folder of its own from synthesis: 0 router violations and 0 antenna nets in 2487 s; every clock net connected on its rule's widths; 2 rule spacing misses as in release_1_0 left for the routed repair; later stages not run
 clock_wiring_fixed,2026-12-21,833a478,6_final,0.160,0.000,0.050,0,0,,run clock_diodes' detailed routing taken through routed repair (2081 s) and ECO (1909 s) with the clock nets held: clock wiring 0 rewired/rebuffered/open/rule/narrow/spacing at every stage; ECO found 0 open nets in the SPEF and 0 without wire; clock report 2.214 ns insertion 0.441 ns skew; views committed in eb7ef18
 clock_wiring_fixed_signoff,2026-12-21,eb7ef18,signoff,0.298,0.000,0.069,0,0,2432900,signoff run (-j 6) on the flow folder of run clock_wiring_fixed with the views of eb7ef18: SIGNOFF PASS 31 passed incl. rebuilt lvs drc (3088 s) routing clocks and record; power 60.6 mW
+release_1_1,2026-12-21,eb7ef18,signoff,0.298,0.000,0.069,0,0,1404489,make signoff THREADS=8 SIGNOFF_ARGS=--record in a fresh clone with an empty build/ (11944 s): SIGNOFF PASS with 30 checks and every own check passing; clock wiring 0 rewired/rebuffered/open/rule/narrow/spacing at every stage after detailed routing; own clock report 2.214 ns insertion and 0.441 ns skew (+5 ps from detailed routing); 9 of 9 views equal to the committed ones; IR 0.098%; 60.6 mW; 29/30 and 19/20 mutants; release bars (--release -j 14) SIGNOFF PASS 31 passed in 846 s

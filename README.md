@@ -10,40 +10,41 @@ after the sample, and all measurement freezes while the analog gain settles.
 It is hardened as one flat IHP SG13G2 block, `pointer_agc`, with six two-port
 SRAM macros.
 
-![Routed pointer_agc of release 1.0, 1,962 x 1,240 um](runs/routed.png)
+![Routed pointer_agc of release 1.1, 1,962 x 1,240 um](runs/routed_1_1.png)
 
-**Sign-off status:** release 1.0 is signed off. One `make signoff` in a fresh
-clone of commit `906b71a` with an empty `build/` gave `SIGNOFF PASS pointer_agc:
-30 passed` with every own check passing (run `release_1_0`,
-`runs/17_release.rst`), and the release bars (`signoff run --release`) on the
-same build gave `SIGNOFF PASS pointer_agc: 31 passed`. Every figure below is
-from that release.
-
-Release 1.1 is in preparation and is not signed off. The tree holds its flow:
-clock nets held fixed after detailed routing, shift-mode timing models, a
-two-sided view check, freeze coverage to the registers behind the clock gates,
-and the mutant proofs among the own checks. No clean `make signoff` of this
-flow has run yet (see Open).
+**Sign-off status:** release 1.1 is signed off. One `make signoff` in a fresh
+clone of commit `eb7ef18` with an empty `build/` gave `SIGNOFF PASS pointer_agc: 30 passed` with every
+own check passing (run `release_1_1`, `runs/21_release_1_1.rst`), and the
+release bars (`signoff run --release`) on the same build gave
+`SIGNOFF PASS pointer_agc: 31 passed`. Every figure below is from that release, with release
+1.0's beside it where it moved. Release 1.1 holds the clock nets fixed from
+detailed routing on, adds the shift-mode timing models, a two-sided view check,
+freeze coverage to the registers behind the clock gates, and the mutant proofs
+among the own checks. Release 1.0 (commit `906b71a`, run `release_1_0`,
+`runs/17_release.rst`) stays buildable and recorded.
 
 ## Targets and results
 
-The sign-off, bench and own-report figures below come from run `release_1_0`
-(`runs/17_release.rst`): one `make signoff THREADS=8 SIGNOFF_ARGS=--record` in
-a fresh clone of commit `906b71a` with an empty `build/`, every stage built in
-that run. The sine SFDR comes from `make model` (`runs/sine_sfdr.txt`), and the
+The sign-off, bench and own-report figures below come from run `release_1_1`
+(`runs/21_release_1_1.rst`): one `make signoff THREADS=8 SIGNOFF_ARGS=--record`
+in a fresh clone of commit `eb7ef18` with an empty `build/`, every stage built
+in that run. Figures in brackets are release 1.0's (run `release_1_0`), given
+where they moved. The sine SFDR comes from `make model` (`runs/sine_sfdr.txt`), and the
 starting utilization and the outline from `doc/floorplan.rst`, which the
 floorplan script computes on every run. The RTL is that of commit `da41da8`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sample clock, setup, slow corner, 5% OCV | 8.138 ns | +0.311 ns (worst of both modes and all corners) | sign-off `slack` |
-| Hold, every corner and mode | 0 | +0.061 ns (fast corner) | sign-off `slack` |
-| `clk_smp` insertion delay, slow corner | 2.7 ns | 2.214 ns (own report); sign-off mean arrival 1.981 ns | `flow/clock_report.tcl`, sign-off `clocks` |
-| `clk_smp` skew, slow corner | 0.6 ns | 0.448 ns (own report, every register and the 12 macro clock pins) | `flow/clock_report.tcl` |
-| Clock-pin slew, typical | 150 ps | 54.5 ps | sign-off `clocks` |
+| Sample clock, setup, slow corner, 5% OCV | 8.138 ns | +0.298 ns (worst of both modes and all corners) [+0.311] | sign-off `slack` |
+| Hold, every corner and mode | 0 | +0.069 ns (fast corner) [+0.061] | sign-off `slack` |
+| `clk_smp` insertion delay, slow corner | 2.7 ns | 2.214 ns (own report) [2.214]; sign-off mean arrival 1.989 ns [1.981] | `flow/clock_report.tcl`, sign-off `clocks` |
+| `clk_smp` skew, slow corner | 0.6 ns | 0.441 ns (own report, every register and the 12 macro clock pins) [0.448] | `flow/clock_report.tcl` |
+| Clock nets after detailed routing | none touched | 0 rewired, rebuffered, opened or off their rule at each stage; 0 width and 0 spacing misses of the rule in the final database | own `clock-wiring` |
+| Clock change from detailed routing to the final database | explained over 20 ps | +5 ps insertion, +5 ps skew, all at the routed repair, whose clock wires and cells are unchanged; the signal nets that it rerouted were not traced | `flow/clock_report.tcl` |
+| Clock-pin slew, typical | 150 ps | 54.5 ps [54.5] | sign-off `clocks` |
 | Slew, capacitance, fanout | Liberty, 8 | no miss | sign-off `electrical` |
-| Static IR drop | 3% per rail | 0.087% VDD, 0.098% VSS | sign-off `ir` |
-| DRC, LVS, router | no marker | 0 markers, clean, 0 | sign-off `drc`, `lvs`, `routing` |
+| Static IR drop | 3% per rail | 0.087% VDD, 0.098% VSS [0.087%, 0.098%] | sign-off `ir` |
+| DRC, LVS, router | no marker | 0 markers, clean, 0 [the same] | sign-off `drc`, `lvs`, `routing` |
 | Antenna | no violation | 0 nets | sign-off `antenna` |
 | Die area (goal) | 2,440,000 um2 | 2,432,864 um2 | sign-off `goals` |
 | Cells | about 33,000 | 34,375 logic cells, `CHANNELS` = 1 | sign-off `size`, `runs/synth_counts.rst` |
@@ -53,10 +54,10 @@ floorplan script computes on every run. The RTL is that of commit `da41da8`.
 | Sine and cosine SFDR | 72 dBc | 74.07 dBc, worst of 28 words | `runs/sine_sfdr.txt` |
 | Starting utilization | 54% | 53.87% (59.4% routed) | `doc/floorplan.rst` |
 | Aspect ratio, long side east-west | 1.6:1 | 1,943 x 1,217 um core | `doc/floorplan.rst` |
-| Freeze enable and sample bus, per unit | met | worst setup +1.44 ns (dwell counter), worst hold +0.12 ns (fast, dwell counter); 107 reached registers, none missing | own `freeze_report` |
-| 512x32 and 256x32 read paths | met | 512x32 +0.74 ns, 256x32 +2.02 ns at least (slow setup) | own `sram_path_report` |
-| Hand-off views equal to the rebuild | equal | 6 of 6 equal | sign-off `rebuilt` |
-| Power, workload, typical | | 60.6 mW (clock tree 22.5 mW) | sign-off `power` |
+| Freeze coverage, enable and sample bus, per unit | met | 1,176 measurement registers of the specification's table: 2 frozen directly, 1,174 behind 18 frozen clock gates, none missing; enable worst setup +1.44 ns (dwell counter), worst hold +0.11 ns (fast, dwell counter) [107 reached registers, +1.44, +0.12] | own `freeze_report` |
+| 512x32 and 256x32 read paths | met | 512x32 +0.75 ns, 256x32 +2.01 ns at least (slow setup) [+0.74, +2.02] | own `sram_path_report` |
+| Hand-off views equal to the rebuild | equal | 9 of 9 equal (functional and shift Liberty at three corners, LEF, two SDC) [6 of 6] | sign-off `rebuilt` |
+| Power, workload, typical | | 60.6 mW (clock tree 22.5 mW) [60.6 mW, 22.5 mW] | sign-off `power` |
 
 ## Status
 
@@ -69,7 +70,8 @@ Closed:
   cycle for cycle, among them register writes landed in, before and after a
   start step (`write_at_start`) and `STATUS` reads landed at the BIST
   hand-off. 99.4% of lines and 97.4% of branches covered. In
-  the release run 29 of 30 mutants and 19 of 20 control mutants were caught.
+  the release runs `release_1_0` and `release_1_1` 29 of 30 mutants and 19 of
+  20 control mutants were caught.
   The two survivors change no port, which `make mutant-proofs` proves
   (`doc/verification.rst`, Mutants). The proofs run among the own checks of
   `make signoff` and fail it when a proof fails or is not decided.
@@ -83,6 +85,16 @@ Closed:
   trunk from the pin, an upper tree built level by level to taps and gates,
   and delay buffers that balance each tap and gate, with the rule of each
   class of clock net derived in `doc/floorplan.rst` (Clock net rule).
+- Clock nets held fixed from the detailed routing on (`doc/floorplan.rst`,
+  Clock net rule and Clock routing; `runs/20_clock_routing.rst`): the clock's
+  antenna diodes are placed in the detailed routing stage; the routed repair
+  and the ECO stage lock every clock cell, keep repair off the tree and the
+  registers' sizes, and route around the clock nets held as fixed shapes with
+  their rule's spacing; the ECO stage stops on any open clock net, in the SPEF
+  or without a wire. In run `release_1_1` `make clock-wiring` counted 0 clock
+  nets rewired, rebuffered, opened or taken off their rule at each stage after
+  the detailed routing, and no width or spacing miss of the rule in the final
+  database; insertion and skew moved by 5 ps.
 - Hand-off views (`make views`): GDS, LEF, Liberty of the functional and the
   shift mode at three corners, each written in a session of its own, netlist,
   SPEF at both extraction corners and the hand-off SDC. The view check
@@ -97,44 +109,32 @@ Closed:
   four-state reset check, scan shift through all eight chains, clock report,
   freeze coverage and slack per unit, SRAM read paths, clock wiring, mutant
   proofs, open nets in the final SPEF, the floorplan, and the view check.
-- CI (`.ci/run`) from a fresh clone with an empty HOME: passed on commit
-  `d9e3ece` in 514 s (the commits after it change only documents).
+- CI (`.ci/run`) from a fresh clone with an empty HOME: passed on the release
+  commit `eb7ef18` in 517 s (the commits after it change only documents and
+  run records).
 
 Open:
-- Clock nets held after detailed routing (`doc/floorplan.rst`, Clock routing;
-  `runs/20_clock_routing.rst`): the routed repair and the ECO stage lock every
-  clock cell, keep repair off the tree and the registers' sizes, and route
-  around the clock nets held as fixed shapes with their rule's spacing. The
-  rule is no longer taken off. `make clock-wiring` compares every clock net's
-  wire, pins and rule stage by stage and measures the rule's widths and
-  spacing. It is one of the own checks and was seen failing on the databases
-  of run `release_1_0`. In run `clock_held` it failed too: the routed
-  repair's antenna repair put diodes on three clock nets and left eleven open.
-  No rule changed, every rule net kept its width and spacing in the final
-  database, and insertion and skew stayed within 20 ps of the detailed
-  routing (2.203 ns and 0.452 ns in the own clock report). The flow now places
-  the clock's diodes in the detailed routing stage and repairs antennas later
-  with the clock nets held. Its detailed routing stage ran clean, with no net
-  over the antenna ratio (run `clock_diodes`); its later stages have not run.
-- Release 1.1: no clean `make signoff` of the current flow has run. The views
-  committed in `views/` come from run `clock_first`, a clock-first routing
-  that was dropped, so they do not equal a rebuild of this flow. Both misses
-  stand in `signoff/pending`. The latest routed layout is that of run
-  `clock_held` (`runs/routed_clock_held.png`); the picture above is release
-  1.0's.
-- The clock nets are routed in the same detailed routing pass as the signals.
-  A clock routing pass ahead of the signals was tried and left a signal
-  routing that did not converge (`runs/20_clock_routing.rst`).
+- The clock nets are routed in the same detailed routing pass as the signals,
+  and held fixed from then on. A clock routing pass ahead of the signals was
+  tried and left a signal routing that did not converge
+  (`runs/20_clock_routing.rst`); the locations of its violations were not
+  read.
 - While the clock nets are held, the router marks spacing between the special
   boxes of one clock net, which it cannot repair. The stages count those
   markers apart and stop only on markers that involve another net, and the
-  router's passes are capped at 8 in those sessions.
+  router's passes are capped at 8 in those sessions (257 such markers in each
+  held routing of run `release_1_1`).
 - Three upper-tree clock nets that also drive a clock gate keep the default
   rule, because the rule goes to nets whose loads are all buffers.
 - In the trial run `clock_taps` sign-off's LVS found one short that neither
   the router nor a KLayout connectivity trace of the GDS found. The cause is
-  not known. It did not recur in the release run, and no run since has
-  reached sign-off's LVS.
+  not known. It did not recur in runs `release_1_0`,
+  `clock_wiring_fixed_signoff` and `release_1_1`.
+- The open-net check of the final SPEF reads only the nets that the SPEF
+  holds, and extraction leaves out a net without any wire. The ECO stage
+  checks the database for such nets, and `make clock-wiring` finds a clock net
+  without a wire in every stage; a signal net that lost its whole wire after
+  the ECO stage would be left to sign-off's own checks.
 - Mutant survivors 28 and 100 of the sign-off mutant check remain. Each is
   proved to change no port by `make mutant-proofs`, which `make signoff` runs
   and CI does not.

@@ -38,8 +38,9 @@ first and then up to 8 passes.
 The databases after the clock tree's repair (``4_2_cts_repair.odb``) and after
 global routing (``5_1_grt.odb``) are the same files byte for byte as those of
 run ``release_1_0``, and the detailed routing and the routed repair
-(``5_2_route.odb``, ``5_3_route_repair.odb``) the same as those of run
-``clock_wiring_fixed``, which built the same flow in another folder. The nine
+(``5_2_route.odb``, ``5_3_route_repair.odb``) the same as those of runs
+``clock_diodes`` and ``clock_wiring_fixed``, which built the same flow in
+another folder. The nine
 committed views equal the rebuild (sign-off ``rebuilt``).
 
 Flow
@@ -263,6 +264,8 @@ stands in ``signoff/pending``.
 Before and after
 ----------------
 
+"Clock nets touched later" counts the stages after the detailed routing.
+
 ===========================  ==============================  ==============================
 Figure                       Release 1.0 (``release_1_0``)   Release 1.1 (``release_1_1``)
 ===========================  ==============================  ==============================
@@ -277,13 +280,14 @@ IR drop VDD / VSS            0.087% / 0.098%                 0.087% / 0.098%
 DRC, LVS, router             0 markers, clean, 0             0 markers, clean, 0
 Cell area                    772,385 um2                     772,506 um2
 Wire length                  2,289,990 um                    2,290,877 um
-Clock nets touched after     458 taken off the rule and      none (0 rewired, rebuffered,
-detailed routing             rerouted, 2 opened and          opened or off the rule)
+Clock nets touched later     458 taken off the rule and      none (0 rewired, rebuffered,
+                             rerouted, 2 opened and          opened or off the rule)
                              rerouted by the ECO stage
 Rule spacing, final          not measured                    0 misses
 Views equal to the rebuild   6 of 6                          9 of 9 (shift models added)
 Freeze coverage              107 registers reached, gated    1,176 registers of the
-                             registers not counted           specification's table, none missing
+                             registers not counted           specification's table, none
+                                                             missing
 ===========================  ==============================  ==============================
 
 Setup lost 13 ps and hold gained 8 ps. The detailed routing of this flow places

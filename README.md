@@ -110,8 +110,8 @@ Closed:
   freeze coverage and slack per unit, SRAM read paths, clock wiring, mutant
   proofs, open nets in the final SPEF, the floorplan, and the view check.
 - CI (`.ci/run`) from a fresh clone with an empty HOME: passed on the release
-  commit `eb7ef18` in 517 s (the commits after it change only documents and
-  run records).
+  commit `eb7ef18` in 517 s and on `ca16cf4`, the release record, in 432 s
+  (the commits after `eb7ef18` change only documents and run records).
 
 Open:
 - The clock nets are routed in the same detailed routing pass as the signals,

@@ -20,11 +20,14 @@ own-checks: gds
 	if [ $$status -ne 0 ]; then echo "signoff: own checks: FAIL"; else echo "signoff: own checks: PASS"; fi; \
 	exit $$status
 
-# The sign-off command runs even when the views or an own check fail, and the target fails if any does
+# The sign-off command runs even when the views or an own check fail, and the target fails if any
+# does. The power table reads the sign-off run's workload activity, so it comes last.
 signoff: gds
 	@status=0; \
 	$(MAKE) --no-print-directory views || { status=1; echo "signoff: make views failed"; }; \
 	$(MAKE) --no-print-directory own-checks || { status=1; echo "signoff: an own check failed"; }; \
 	echo "signoff: running the sign-off command on every check"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	echo "signoff: own power table on the sign-off run's workload"; \
+	$(MAKE) --no-print-directory power-table || { status=1; echo "signoff: the power table failed"; }; \
 	exit $$status

@@ -48,6 +48,11 @@ reason = "scan flops replace every flop before the power grid, and chains are st
 [power]
 workload = "test=workload"
 
+# Workload power of release 1.2 at the typical corner, against 60.6 mW in release 1.1
+[[goal]]
+figure = "power_mw"
+max = 54.0
+
 # The notch words carry a bin index in units of the sample rate over 4096
 [[allow]]
 what = "constant_output"

@@ -2,7 +2,7 @@
 
 set bins_offset 0.25
 set macro_offset 0.25
-set pad_master sg13g2_buf_4
+set pad_master sg13g2_buf_2
 set pad_step 0.13
 set pad_rounds 4
 

@@ -43,31 +43,37 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin 0.08
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 
-# Route the upper clock tree wide and spaced, every net that feeds only clock buffers.
+# Let the incremental route end with overflow, because every net is routed again in full
+# below, and that route must end without. One trial of the power-recovery clock tree
+# (run clock_power_d) stopped here with GRT-0116 although its trial with smaller gate
+# drivers did not.
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair.rpt
+
+# Route every clock net between drivers wide and spaced: each net whose loads are all
+# buffers or clock gates. Without the rule the routed clock came to 2.737 ns of insertion
+# delay and 0.754 ns of skew in the own clock report, against 2.7 and 0.6 (run
+# clean_signoff_1). The leaf nets keep the default rule (doc/floorplan.rst, Clock net rule).
 # The rule is set after repair, because incremental routing of a net with a non-default
 # rule during repair stopped with GRT-0229, so every net is routed once more with it.
-# Without the rule the routed clock came to 2.737 ns of insertion delay and 0.754 ns of
-# skew in the own clock report, against 2.7 and 0.6 (run clean_signoff_1).
 create_ndr -name clock_double -width {Metal4 *2 Metal5 *2} -spacing {Metal4 *2 Metal5 *2}
 set trunk 0
 foreach net [sta::find_all_clk_nets] {
     set loads 0
-    set buffers 0
+    set drivers 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         incr loads
-        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-            incr buffers
+        if {[regexp {^sg13g2_(buf_[0-9]+|slgcp_1)$} [[[$iterm getInst] getMaster] getName]]} {
+            incr drivers
         }
     }
-    if {$loads > 0 && $loads == $buffers} {
+    if {$loads > 0 && $loads == $drivers} {
         $net setNonDefaultRule [$block findNonDefaultRule clock_double]
         incr trunk
     }
 }
-puts "global_route: $trunk clock nets between buffers on the double width and spacing rule"
+puts "global_route: $trunk clock nets between drivers on the double width and spacing rule"
 
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion.rpt -verbose
 

@@ -85,8 +85,18 @@ proc hold_wire_shapes {swire wire grow} {
     # so the router checks no spacing inside the frame, where a special net's own boxes
     # would leave notches it cannot repair. The frame is drawn as narrow strips, because a
     # box 0.39 um or wider takes the wide-metal spacing of the spacing table.
+    #
+    # Where two parallel segments of one net lie a track apart and a jog joins them, the
+    # frame of each crosses the other. The router marked each such crossing as a spacing
+    # violation of the held net (257 in each held routing of release 1.1), so the frame is
+    # cut back from every shape of its own net by the frame's usual inner gap.
     set block [ord::get_db_block]
     set side 200
+    set gap [expr {$grow - $side}]
+    set own [dict create]
+    foreach {layer x0 y0 x1 y1 drawn} $boxes {
+        dict lappend own $layer [list [expr {$x0 - $gap}] [expr {$y0 - $gap}] [expr {$x1 + $gap}] [expr {$y1 + $gap}]]
+    }
     foreach {layer x0 y0 x1 y1 drawn} $boxes {
         if {$drawn} {
             odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
@@ -100,10 +110,35 @@ proc hold_wire_shapes {swire wire grow} {
                                [list [expr {$right - $side}] $bottom $right $top] \
                                [list $left $bottom $right [expr {$bottom + $side}]] \
                                [list $left [expr {$top - $side}] $right $top]] {
-                lappend ::held_obstructions [odb::dbObstruction_create $block $layer {*}$strip]
+                foreach piece [subtract_boxes [list $strip] [dict get $own $layer]] {
+                    lappend ::held_obstructions [odb::dbObstruction_create $block $layer {*}$piece]
+                }
             }
         }
     }
+}
+
+# Pieces of the boxes that lie outside every cut, each box as {x0 y0 x1 y1}
+proc subtract_boxes {boxes cuts} {
+    foreach cut $cuts {
+        lassign $cut cx0 cy0 cx1 cy1
+        set pieces {}
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$cx0 >= $x1 || $cx1 <= $x0 || $cy0 >= $y1 || $cy1 <= $y0} {
+                lappend pieces $box
+                continue
+            }
+            if {$cx0 > $x0} { lappend pieces [list $x0 $y0 $cx0 $y1] }
+            if {$cx1 < $x1} { lappend pieces [list $cx1 $y0 $x1 $y1] }
+            set mx0 [expr {max($x0, $cx0)}]
+            set mx1 [expr {min($x1, $cx1)}]
+            if {$cy0 > $y0} { lappend pieces [list $mx0 $y0 $mx1 $cy0] }
+            if {$cy1 < $y1} { lappend pieces [list $mx0 $cy1 $mx1 $y1] }
+        }
+        set boxes $pieces
+    }
+    return $boxes
 }
 
 # Hold every clock net: wire off, special stripes on, rule off and no guide, because a

@@ -140,6 +140,13 @@ register, one cycle ahead of the bus, so that the flag is registered in the
 same cycle as the bus sample ``t`` that it belongs to. The flag of a bus cycle
 is ``bus_valid(t)`` and the same level test, whatever ``measure`` is.
 
+The fast-attack window (64 flags and the 7-bit count) is clocked through a gate
+that is enabled while a flag enters, while the window is cleared and while any
+flag is still in it. An empty window with no flag entering would only shift in
+a zero, so it holds its state without a clock. In release 1.1 the window was
+empty in more than 99% of the workload's cycles, and its 71 registers drew
+0.38 mW without a gate.
+
 
 Sine generator
 --------------
@@ -298,6 +305,18 @@ Schedule
    point to the cycle in which its last bin power leaves for the averager
    (whose write follows 4 cycles later), and keeps the largest figure in the
    read-only register ``FFT_CYCLES``.
+
+Clock gating
+   The transform registers are clocked through one gate (``u_transform_gate``).
+   These are the address generator, the twiddle generator, the butterfly, the
+   bin-power stage and the engine's own busy, buffer and cycle registers, 747
+   flops in all. The gate is enabled by ``start`` and ``busy``, and for 15
+   more cycles after a reset and after a memory test, because the data
+   pipelines have no reset and the test reads the frame memories through
+   them. The last of these registers changes in the cycle in which ``busy``
+   falls, so the gate never holds a register that would have changed. The
+   capture keeps its own gate. In release 1.1 the FFT was idle in 33% of the
+   workload's cycles, and these registers drew 4.6 mW without a gate.
 
 Because frames start 2,900 measured samples apart, and a measured sample takes
 at least one cycle, a transform always ends before the next frame's capture

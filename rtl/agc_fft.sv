@@ -4,6 +4,7 @@ module agc_fft (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_enable,
+  input  logic             bist_busy,
 
   input  logic [11:0]      bus_i,
   input  logic [11:0]      bus_q,
@@ -62,6 +63,8 @@ module agc_fft (
   logic [31:0] even_result;
   logic [31:0] odd_result;
   logic        bin_last;
+  logic [3:0]  settle_count;
+  logic        transform_clk;
 
   // Capture
   agc_fft_capture u_capture (
@@ -88,9 +91,32 @@ module agc_fft (
   // 2,900 measured samples apart, so this does not happen in operation.
   assign start = frame_done & ~busy;
 
+  // Keep the transform clock on for 15 cycles after a reset and after a memory
+  // test. The data pipelines have no reset and the test reads the frame
+  // memories, so they need these cycles to settle as an ungated clock would.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= '1;
+    end else if (bist_busy) begin
+      settle_count <= '1;
+    end else if (settle_count != 4'd0) begin
+      settle_count <= settle_count - 4'd1;
+    end
+  end
+
+  // Gate the transform while idle
+  // The edge that clears busy loads the last bin power, and no register on
+  // this clock changes after it until the next start.
+  agc_clock_gate u_transform_gate (
+    .clk         (clk),
+    .enable      (start | busy | (settle_count != 4'd0)),
+    .test_enable (test_enable),
+    .gclk        (transform_clk)
+  );
+
   // Own the buffer, and time the frame from the cycle after its last capture
   // write to the cycle of its last bin
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge transform_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       buffer_owned <= '0;
@@ -120,7 +146,7 @@ module agc_fft (
   agc_fft_address #(
     .TWIDDLE_DELAY (OPERAND_STAGE - TWIDDLE_LATENCY)
   ) u_address (
-    .clk               (clk),
+    .clk               (transform_clk),
     .rst_n             (rst_n),
     .start             (start),
     .start_buffer      (frame_buffer),
@@ -139,7 +165,7 @@ module agc_fft (
 
   // Twiddle of index k at phase k << 5
   agc_sine_gen u_twiddle (
-    .clk    (clk),
+    .clk    (transform_clk),
     .rst_n  (rst_n),
     .phase  ({1'b0, twiddle_index, 5'b0}),
     .sine   (sine),
@@ -151,7 +177,7 @@ module agc_fft (
   assign odd_word = buffer ? frame_b_dout[3] : frame_b_dout[1];
 
   agc_fft_butterfly u_butterfly (
-    .clk         (clk),
+    .clk         (transform_clk),
     .even_word   (even_word),
     .odd_word    (odd_word),
     .swap        (operand_swap),
@@ -164,7 +190,7 @@ module agc_fft (
 
   // Bin powers of the last pass
   agc_fft_power u_power (
-    .clk         (clk),
+    .clk         (transform_clk),
     .rst_n       (rst_n),
     .start       (start),
     .first_frame (first_frame),

@@ -64,11 +64,22 @@ module agc_wideband (
   logic [63:0] window_flags;
   logic        flag_entering;
   logic        flag_leaving;
+  logic        window_clk;
 
   assign flag_entering = clip_flag & ~freeze;
   assign flag_leaving = window_flags[window_last];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the window while it is empty
+  // An empty window with no flag entering shifts in a zero and subtracts
+  // nothing, so it holds its state.
+  agc_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (flag_entering | window_clear | (|window_flags)),
+    .test_enable (test_enable),
+    .gclk        (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_flags <= '0;
       window_count <= '0;

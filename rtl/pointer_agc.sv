@@ -210,11 +210,13 @@ module pointer_agc #(
   logic [3:0]       frame_b_read;
   logic [3:0][7:0]  frame_b_addr;
   logic [3:0][31:0] frame_b_dout;
+  logic             bist_busy;
 
   agc_fft u_fft (
     .clk             (clk_smp),
     .rst_n           (rst_n),
     .test_enable     (scan_en),
+    .bist_busy       (bist_busy),
     .bus_i           (bus_i),
     .bus_q           (bus_q),
     .cap_valid       (cap_valid),
@@ -267,7 +269,6 @@ module pointer_agc #(
   );
 
   // decision unit
-  logic        bist_busy;
   logic        bist_allowed;
   logic [4:0]  fifo_free;
   logic [4:0]  fifo_count;

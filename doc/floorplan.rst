@@ -102,10 +102,10 @@ most 500 um gives the root buffer and three trunk stages, 422 um apart.
 From the centre, two buffers at (564, 706) and (1,460, 703) um each drive 8 of
 the 16 first-level buffers, each of which drives 5 taps or gates. Every tap and
 gate is thus 7 buffers from the clock pin, not counting its delay buffers. The
-figures below are those of run ``clock_taps_3`` at the tree stage, with
-estimated wires, at the slow corner with the 5% late derate. The release runs
-``release_1_0`` and ``release_1_1`` built the same tree, with the same figures:
-their databases after the tree's repair are the same file byte for byte.
+upper tree is built by ``flow/cts.tcl`` from the placement alone, so its
+masters and places are those of release 1.1. The figures below are those of run
+``clock_taps_3`` at the tree stage, with estimated wires, at the slow corner
+with the 5% late derate.
 
 ==============================  =====================================
 Point of the upper tree         Estimated arrival at its output
@@ -117,33 +117,80 @@ Second level (2 buffers)        0.971 to 0.988 ns
 First level (16 buffers)        1.173 to 1.253 ns
 ==============================  =====================================
 
-==============================  =======  ============  ===========  ===================
-Load of the upper tree          Count    Sinks each    Delay bufs   Arrival at its input
-==============================  =======  ============  ===========  ===================
-Taps of the west band           4        116 to 117    2            1.50 to 1.56 ns
-Taps of the north band          4        147 to 148    2            1.50 to 1.53 ns
-Taps of the south band          8        130 to 131    2            1.54 to 1.55 ns
-Taps of the 256x32 macros       5        4 pins        3            1.67 to 1.68 ns
-Tap of the 512x32 macro         1        4 pins        4            1.75 ns
-Clock gates and their clones    58       8 to 176      0 to 3       1.22 to 1.63 ns
-==============================  =======  ============  ===========  ===================
 
-The arrivals in the last column include the delay buffers, about 0.13 ns each.
-A gate's subtree is shallower than a tap's, and a macro's tap has no subtree, so
-they need more. The 49 gates of ``clk_smp`` became 58 by cloning, and the tree
-has 145 delay buffers in all. The clock spread at each stage of the same run is
-in ``runs/16_clock_structure.rst``.
+Subtrees and leaves
+~~~~~~~~~~~~~~~~~~~
 
+Below each tap and each clock gate, ``flow/cts.tcl`` builds the subtree
+itself. The sinks of the net are split by recursive bisection along the longer
+side into ``ceil(n / 8)`` compact groups of nearly equal count, and a leaf
+buffer is placed at each group's centroid. The leaf buffers are then grouped the
+same way, with a level buffer at each centroid, until at most 8 remain on the
+tap or gate. ``clk_cfg`` gets its whole tree the same way.
+
+The group size is the fanout limit of 8 in the cells' Liberty, which sign-off
+applies to clock nets too. The 5,582 registers lie on the 1.73 mm2 of core
+outside the macros, about 310 um2 each, so a group of 8 covers about 2,500 um2,
+some 50 um on a side. Its diameter follows from the placement and needs no
+limit of its own. In release 1.1 a register clock pin was 3.23 fF and a leaf
+wire 0.148 fF per um (17.77 pF over 5,501 sinks, and 19.26 pF over 130 mm of
+leaf wire, from ``runs/22_power.rst``), so a leaf of 8 carries about 26 fF of
+pins and 27 fF of wire.
+
+The masters follow from the slow-corner Liberty tables, at the 0.097 ns input
+transition row, against sign-off's clock slew limit of 0.150 ns. The energy
+column is the internal energy of one rising output at the same row.
+
+=================  ==============  ==========================  ==========  ===========
+Class              Master          Load                        Slew        Energy
+=================  ==============  ==========================  ==========  ===========
+Leaf               sg13g2_buf_4    8 clock pins, 55 fF         0.11 ns     0.015 pJ
+Subtree level      sg13g2_buf_8    8 leaf inputs, 75 fF        0.08 ns     0.031 pJ
+Gate driver        sg13g2_buf_8    up to 8 subtree inputs      0.08 ns     0.031 pJ
+Delay buffer       sg13g2_buf_2    one tap or gate, 20 fF      0.08 ns     0.008 pJ
+Tap, upper tree    sg13g2_buf_16   unchanged                   see above   0.062 pJ
+=================  ==============  ==========================  ==========  ===========
+
+An ``sg13g2_buf_2`` leaf would reach 0.16 ns at 47 fF, over the limit, and an
+``sg13g2_buf_8`` leaf takes twice the energy of an ``sg13g2_buf_4`` for slew
+the limit does not need. An ``sg13g2_buf_4`` subtree buffer would reach about
+0.14 ns at 75 fF, too close to the limit for the longer spans, so the levels
+and the gate drivers use ``sg13g2_buf_8``. As a delay buffer, an
+``sg13g2_buf_2`` driving one input has about the delay of an ``sg13g2_buf_4``
+(0.17 ns), with half its energy.
+
+A tap of 116 to 148 sinks has 15 to 19 leaves and one level of 3 buffers
+below it. A gate of up to 8 registers drives one leaf through its driver, one
+of up to 64 drives its leaves, and one of up to 512 one level above them.
+
+In release 1.1 the tree builder (``clock_tree_synthesis``) built these
+subtrees. Its H-trees stopped at regions of at most 8 sinks and clustered none
+of them (``CTS-0100``, no leaf buffers), so its 1,270 leaves carried 4.3 sinks
+each, every one on an ``sg13g2_buf_16``, with 483 dummy loads for balance. The
+leaves drew 12.1 mW of the clock network's 22.5 mW
+(``runs/22_power.rst``).
+
+
+Balancing
+~~~~~~~~~
+
+A gate's subtree is one or two stages shallower than a tap's, and a macro's tap
+has no subtree, so each tap and gate whose latest sink arrives early gets delay
+buffers in front of it, 0.13 ns each, until its latest sink is within a step of
+the latest sink of the tree. The bin-power memory is balanced 0.25 ns ahead of
+that, for its read path, and the other macros 0.25 ns ahead as well. The clock
+spread at each stage of release 1.1's tree is in
+``runs/16_clock_structure.rst``.
 
 Clock net rule
 ~~~~~~~~~~~~~~
 
-Each net between two clock buffers carries the rule ``clock_double``: 0.40 um
+Each net between two clock drivers carries the rule ``clock_double``: 0.40 um
 wide with 0.42 um spacing on Metal4 and Metal5, twice the layers' 0.20 um width
 and 0.21 um spacing. The nets that end at registers and macro clock pins use
 the default rule. ``flow/global_route.tcl`` sets the rule by query (every clock
-net whose loads are all buffers) before the last global route, and the router
-keeps its widths and spacing from then on. The table gives each class of net
+net whose loads are all buffers or clock gates) before the last global route,
+and the router keeps its widths and spacing from then on. The table gives each class of net
 as routed in run ``release_1_1``, from ``flow/clock_wiring.py`` on its final
 database with the slow-corner SPEF. The clock wiring there is that of the
 detailed routing stage, which no later stage changed in that run. The trunk row includes the two nets of ``clk_cfg`` from its pin
@@ -172,18 +219,30 @@ tree's insertion delay and its branch-to-branch differences come from, and
 where a neighbour's switching would shift an arrival that no other branch
 sees, so the doubled spacing keeps their coupling low.
 
-Three of the upper tree's nets also drive a clock gate directly, so not all
-of their loads are buffers and they keep the default rule. Their coupling is
-inside the upper tree's 6%.
+In release 1.1 three of the upper tree's nets also drove a clock gate
+directly, so not all of their loads were buffers and they kept the default
+rule. Clock gates now count as drivers, so these nets are on the rule of their
+class.
 
-The gate outputs are short (a gate drives one ``sg13g2_buf_16`` beside it), so
-the rule adds nothing to their delay. The gate (``sg13g2_slgcp_1``) is the
+The rule doubles the width as well as the spacing. Against single width at
+double spacing, the extra 0.2 um of width adds only the area term, about
+0.002 fF per um or 1% of the wire's capacitance, and halves the resistance of
+the upper tree's long nets. Double spacing, not the width, keeps the coupling
+down, and both rules have it. The 1% is about 0.1 pF over the nets between
+drivers, under 0.02 mW at the clock rate, so the double width is kept for its
+delay.
+
+The gate outputs are short, so the rule adds nothing to their delay. A gate
+drives one ``sg13g2_buf_8`` beside it, or a single leaf at the centroid of its
+registers, where the gate itself is placed. The gate (``sg13g2_slgcp_1``) is the
 weakest driver of the tree, and the rule keeps other nets at double spacing
 from its output. The leaves end at the registers' clock pins on Metal2 and
 Metal3, where the tracks are most crowded. A leaf averages 98 um, with a wire
 delay under 1 ps, and the longest (a macro tap's four clock pins) about 35 ps.
 The rule would take two tracks for each of their 133 mm of wire with little
-gain in timing, so they keep the default rule.
+gain in timing, so they keep the default rule. Double spacing alone would cut
+their coupling, 35% of their capacitance, but it takes the same second track
+where the tracks are scarcest.
 
 Clock routing
 ~~~~~~~~~~~~~

@@ -4,9 +4,10 @@
 # activity, so that a tree can be judged before it is routed.
 
 set_thread_count $::env(THREADS)
-set cell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+# Read the platform's copy of the cell library, which the sign-off power step reads. The
+# kit's own copy gave 0.75 mW more on release 1.1.
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-read_liberty $cell_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
     read_liberty $sram_dir/lib/${macro}_typ_1p20V_25C.lib
 }
@@ -145,6 +146,9 @@ set unannotated 0
 foreach inst [sta::network_leaf_instances] {
     set name [string map {\\ {} / .} [get_full_name $inst]]
     dict set power $name [sta::instance_power $inst [sta::cmd_scene]]
+    if {[info exists ::env(POWER_INSTANCES)]} {
+        lappend instance_rows [join [list $name [get_property $inst ref_name] {*}[dict get $power $name]] \t]
+    }
     if {[$inst liberty_cell] eq "NULL"} continue
     foreach pin [get_pins -quiet -of_objects $inst] {
         if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
@@ -159,6 +163,12 @@ proc output_of {inst} {
         if {$iterm ne "NULL"} { return $iterm }
     }
     error "power_table: [$inst getName] has no output X, Y or GCLK"
+}
+
+if {[info exists ::env(POWER_INSTANCES)]} {
+    set table [open $::env(POWER_INSTANCES) w]
+    puts $table [join $instance_rows \n]
+    close $table
 }
 
 # Class of a clock-network driver

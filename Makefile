@@ -24,16 +24,17 @@ PLACE_DENSITY ?= 0.60
 GPL_TIMING_DRIVEN ?= 1
 GPL_ROUTABILITY_DRIVEN ?= 1
 
-# Clock tree: masters of the leaf buffers and of the subtree buffers above them
-# (doc/floorplan.rst, Clock tree)
+# Clock tree: masters of the leaf buffers and of the subtree buffers above them, and the
+# largest half-perimeter of a leaf's sinks in um (doc/floorplan.rst, Clock tree)
 CTS_LEAF_BUFFER ?= sg13g2_buf_4
 CTS_TREE_BUFFER ?= sg13g2_buf_8
+CTS_LEAF_SPAN ?= 160
 
 FLOW_DIR ?= build/flow
 FLOW_SRC := flow
 F := $(FLOW_DIR)
 export THREADS PLATFORM_DIR RTL_FILES RTL_INCS RTL_PARAMS SDC_FUNC SDC_SHIFT
-export CTS_LEAF_BUFFER CTS_TREE_BUFFER CORE_UTILIZATION MACRO_HALO PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN FLOW_DIR FLOW_SRC
+export CTS_LEAF_BUFFER CTS_TREE_BUFFER CTS_LEAF_SPAN CORE_UTILIZATION MACRO_HALO PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN FLOW_DIR FLOW_SRC
 
 .PHONY: synth floorplan place ci-flow clean FORCE
 

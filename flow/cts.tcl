@@ -175,58 +175,85 @@ puts "cts: trunk of $stages stages over [expr {$trunk_length / $dbu}] um to the 
     [expr {$center_x / $dbu}] [expr {$center_y / $dbu}] um"
 detailed_placement
 
-# Subtrees below the taps and gates, and the whole tree of clk_cfg. Each net's sinks are
-# split into compact groups of at most 8, IHP's fanout limit, as evenly as their count
-# allows, with a leaf buffer at each group's centroid. The leaf buffers are grouped the same
-# way, level by level, until at most 8 remain on the net. The tree builder's H-trees stopped
-# at regions of at most 8 sinks, clustered none (CTS-0100, leaf buffers 0), and left 4.3
-# sinks on each sg13g2_buf_16 leaf with 483 dummy loads (runs/22_power.rst). The masters
-# are derived in doc/floorplan.rst (Clock tree).
+# Subtrees below the taps and gates of clk_smp. Each net's sinks are sorted into the bands
+# between the macro rows and split in each band into compact groups of at most 8, IHP's
+# fanout limit, as evenly as their count allows, with a leaf buffer at each group's
+# centroid. A group whose half-perimeter exceeds leaf_span is split again, because sparse
+# groups of 8 reached 139 fF and a clock-pin slew of 0.155 ns at the typical corner (run
+# clock_power_dev12). The leaf buffers are grouped the same way, level by level, until at
+# most 8 remain on the net. The tree builder's H-trees stopped at regions of at most 8
+# sinks, clustered none (CTS-0100, leaf buffers 0), and left 4.3 sinks on each
+# sg13g2_buf_16 leaf with 483 dummy loads (runs/22_power.rst). The masters and the span are
+# derived in doc/floorplan.rst (Clock tree).
+set smp_nets {}
+set cfg_nets {clk_cfg}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-        lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set gated [[[$inst findITerm GCLK] getNet] getName]
+    if {[[[$inst findITerm CLK] getNet] getName] eq "clk_cfg"} {
+        lappend cfg_nets $gated
+    } else {
+        lappend smp_nets $gated
     }
 }
-lappend leaf_nets clk_cfg
+lappend leaf_nets {*}$smp_nets
 set leaf_master [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
 set level_master [[ord::get_db] findMaster $::env(CTS_TREE_BUFFER)]
+set leaf_span [expr {$::env(CTS_LEAF_SPAN) * $dbu}]
 
 # Split items into ceil(n / size) groups of nearly equal count by recursive bisection
-# along the longer side
-proc even_groups {items size} {
+# along the longer side, and split again any group wider than span (0 for no limit)
+proc even_groups {items size span} {
     set count [llength $items]
-    if {$count <= $size} {
-        return [list $items]
-    }
-    set groups [expr {($count + $size - 1) / $size}]
-    set left_groups [expr {$groups / 2}]
     set xs [lmap item $items {lindex $item 0}]
     set ys [lmap item $items {lindex $item 1}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count <= $size && ($span == 0 || $count == 1 || $width + $height <= $span)} {
+        return [list $items]
+    }
+    set groups [expr {max(2, ($count + $size - 1) / $size)}]
+    set left_groups [expr {$groups / 2}]
     set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
     set split [expr {$count * $left_groups / $groups}]
-    return [concat [even_groups [lrange $sorted 0 [expr {$split - 1}]] $size] \
-        [even_groups [lrange $sorted $split end] $size]]
+    return [concat [even_groups [lrange $sorted 0 [expr {$split - 1}]] $size $span] \
+        [even_groups [lrange $sorted $split end] $size $span]]
+}
+
+# Band of a point, as the taps are sorted
+proc band_of {x y} {
+    if {$x < $::rows_west} {
+        return west
+    }
+    return [expr {$y >= $::band_split ? "north" : "south"}]
 }
 
 set subtree_buffers 0
 set leaf_buffers 0
 foreach net_name $leaf_nets {
     set net [$block findNet $net_name]
-    set items {}
+    set banded [dict create west {} north {} south {}]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         lassign [pin_location $iterm] x y
-        lappend items [list $x $y $iterm]
+        dict lappend banded [band_of $x $y] [list $x $y $iterm]
+    }
+    set groups {}
+    dict for {band items} $banded {
+        if {[llength $items] > 0} {
+            lappend groups {*}[even_groups $items $max_fanout $leaf_span]
+        }
+    }
+    if {[llength $groups] == 0} {
+        error "cts: clock net $net_name has no loads"
     }
     set base [string map {\\ {} [ _ ] _ . _} $net_name]
     set level 0
     set master $leaf_master
-    while {[llength $items] > $max_fanout || $level == 0} {
+    while {$level == 0 || [llength $groups] > 1} {
         set next {}
         set index 0
-        foreach group [even_groups $items $max_fanout] {
+        foreach group $groups {
             incr index
             lassign [centroid $group] x y
             set buffer [drive_items clk_sub_${base}_${level}_$index $master $group $x $y]
@@ -236,11 +263,15 @@ foreach net_name $leaf_nets {
                 incr leaf_buffers
             }
         }
-        set items $next
         set master $level_master
         incr level
+        if {[llength $next] <= $max_fanout} {
+            set groups [list $next]
+            break
+        }
+        set groups [even_groups $next $max_fanout 0]
     }
-    foreach item $items {
+    foreach item [lindex $groups 0] {
         set iterm [lindex $item 2]
         $iterm disconnect
         $iterm connect $net
@@ -249,7 +280,69 @@ foreach net_name $leaf_nets {
 puts "cts: subtrees of [llength $leaf_nets] nets with $leaf_buffers leaf buffers ([$leaf_master getName]) and\
     [expr {$subtree_buffers - $leaf_buffers}] level buffers ([$level_master getName])"
 detailed_placement
+
+# clk_cfg and its gates from the tree builder, as in release 1.1, which balances the gated
+# branches against the free ones. Its tree draws under 0.1 mW, and the own subtrees left
+# 0.295 to 0.826 ns of clk_cfg arrivals against 0.068 ns (run clock_power_dev12).
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [join $cfg_nets " "] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 120 \
+    -distance_between_buffers 200 -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# Split the loads of a clock buffer over the fanout limit among copies of it. Where a gated
+# subtree spans less than the buffer distance, the tree builder hangs every branch on its
+# first buffer. Copies on the same input keep the depth of the subtree.
+set copies 0
+foreach net [sta::find_all_clk_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    set master [$buffer getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                set box [[$iterm getInst] getBBox]
+                set x [$box xMin]
+                set y [$box yMin]
+            }
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    if {[llength $loads] <= $max_fanout} continue
+    set input [[$buffer findITerm A] getNet]
+    $buffer swapMaster $macro_tap_master
+    set master $macro_tap_master
+    set groups [expr {([llength $loads] + $max_fanout - 1) / $max_fanout}]
+    set loads [lsort -integer -index 0 $loads]
+    for {set group 1} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $max_fanout}] [expr {($group + 1) * $max_fanout - 1}]]
+        set name "[$buffer getName]_copy$group"
+        set copy [odb::dbInst_create $block $master $name]
+        set copy_net [odb::dbNet_create $block "[$net getName]_copy$group"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm X] connect $copy_net
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            lassign $member x y iterm
+            $iterm disconnect
+            $iterm connect $copy_net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $copy setPlacementStatus PLACED
+        incr copies
+    }
+    puts "cts: [$net getName] had [llength $loads] loads, now on $groups buffers"
+}
+puts "cts: $copies buffer copies for the fanout limit"
+detailed_placement
 
 # Drive the loads of each clock gate through one buffer beside it. The gate
 # (sg13g2_slgcp_1) is a weak driver: four copies of sg13g2_buf_8 on one gate gave

@@ -38,6 +38,23 @@ estimate_parasitics -placement
 slack_table cts_repair
 source $::env(FLOW_SRC)/clock_spread.tcl
 report_clock_spread cts_repair_clock
+
+# Stop on a register clock pin slower than 0.20 ns at the slow corner. Sign-off limits the
+# clock-pin slew to 0.150 ns at the typical corner, which the slow corner exceeds by about
+# half, and routed leaves came within 11% of this estimate in release 1.1.
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+    }
+}
+puts [format "cts_repair: worst register clock-pin slew %.3f ns at the slow corner, at %s" $worst_slew $worst_pin]
+if {$worst_slew > 0.20} {
+    error "cts_repair: clock-pin slew over 0.20 ns at the slow corner"
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 write_db $::env(FLOW_DIR)/4_2_cts_repair.odb

@@ -16,7 +16,7 @@ gds: $(F)/6_final.gds
 
 $(eval $(call stage,3_4_scan_stitch,$(F)/3_3_place.odb $(FLOW_SRC)/scan_stitch.py $(FLOW_SRC)/load.tcl $(FLOW_SRC)/timing.tcl $(SDC_FUNC),,\
     $(OPENROAD) -python $(FLOW_SRC)/scan_stitch.py))
-$(eval $(call stage,4_1_cts,$(F)/3_4_scan_stitch.odb $(FLOW_SRC)/cts.tcl $(FLOW_SRC)/clock_gates.tcl $(FLOW_SRC)/clock_balance.tcl $(FLOW_SRC)/clock_spread.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(SDC_FUNC),CTS_LEAF_BUFFER=$(CTS_LEAF_BUFFER) CTS_TREE_BUFFER=$(CTS_TREE_BUFFER),\
+$(eval $(call stage,4_1_cts,$(F)/3_4_scan_stitch.odb $(FLOW_SRC)/cts.tcl $(FLOW_SRC)/clock_gates.tcl $(FLOW_SRC)/clock_balance.tcl $(FLOW_SRC)/clock_spread.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(SDC_FUNC),CTS_LEAF_BUFFER=$(CTS_LEAF_BUFFER) CTS_TREE_BUFFER=$(CTS_TREE_BUFFER) CTS_LEAF_SPAN=$(CTS_LEAF_SPAN),\
     $(OPENROAD) $(FLOW_SRC)/cts.tcl))
 $(eval $(call stage,4_2_cts_repair,$(F)/4_1_cts.odb $(FLOW_SRC)/cts_repair.tcl $(FLOW_SRC)/clock_spread.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(FLOW_SRC)/slack_table.tcl $(FLOW_SRC)/rebuffer_strings.tcl $(SDC_FUNC),,\
     $(OPENROAD) $(FLOW_SRC)/cts_repair.tcl))

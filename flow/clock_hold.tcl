@@ -15,6 +15,37 @@
 # with its rule taken off and a frame of obstructions around its shapes on the rule
 # layers, at the rule's extra spacing.
 
+# Extend each drawn box that faces another drawn box of the same layer across a gap
+# narrower than the layer's spacing, so that the two overlap
+proc join_close_boxes {boxes} {
+    set count [expr {[llength $boxes] / 6}]
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lrange $boxes [expr {$i * 6}] [expr {$i * 6 + 5}]] layer x0 y0 x1 y1 drawn
+        if {!$drawn} continue
+        set spacing [$layer getSpacing]
+        for {set j 0} {$j < $count} {incr j} {
+            if {$j == $i} continue
+            lassign [lrange $boxes [expr {$j * 6}] [expr {$j * 6 + 5}]] other ox0 oy0 ox1 oy1 other_drawn
+            if {!$other_drawn || $other ne $layer} continue
+            if {min($x1, $ox1) > max($x0, $ox0)} {
+                if {$oy0 > $y1 && $oy0 - $y1 < $spacing} {
+                    set y1 [expr {$oy0 + 5}]
+                } elseif {$y0 > $oy1 && $y0 - $oy1 < $spacing} {
+                    set y0 [expr {$oy1 - 5}]
+                }
+            } elseif {min($y1, $oy1) > max($y0, $oy0)} {
+                if {$ox0 > $x1 && $ox0 - $x1 < $spacing} {
+                    set x1 [expr {$ox0 + 5}]
+                } elseif {$x0 > $ox1 && $x0 - $ox1 < $spacing} {
+                    set x0 [expr {$ox1 - 5}]
+                }
+            }
+        }
+        set boxes [lreplace $boxes [expr {$i * 6}] [expr {$i * 6 + 5}] $layer $x0 $y0 $x1 $y1 $drawn]
+    }
+    return $boxes
+}
+
 # Add special stripes for each shape of a wire, and a frame on the rule layers. The
 # boxes are stripes, because the router extends the ends of a special box of no shape
 # type by half its width. The path iterator leaves out the router's patches, so they are
@@ -80,23 +111,19 @@ proc hold_wire_shapes {swire wire grow} {
         error "clock_hold: [[$wire getNet] getName] has [llength $patch_index] patches, $patches decoded"
     }
 
+    # Join the segments of a jog. Two parallel segments of one net a track apart lie
+    # 0.02 um (Metal5) or 0.08 um (Metal4) apart as separate boxes, with the jog's box over
+    # the gap, and each of the 257 markers of every held routing in release 1.1 lay across
+    # such a gap. Each such pair is drawn overlapping by 5 nm.
+    set boxes [join_close_boxes $boxes]
+
     # Segments and patches as drawn, and on the rule layers a frame of routing obstructions
     # around every shape, with its outer edge GROW away. An obstruction belongs to no net,
     # so the router checks no spacing inside the frame, where a special net's own boxes
     # would leave notches it cannot repair. The frame is drawn as narrow strips, because a
     # box 0.39 um or wider takes the wide-metal spacing of the spacing table.
-    #
-    # Where two parallel segments of one net lie a track apart and a jog joins them, the
-    # frame of each crosses the other. The router marked each such crossing as a spacing
-    # violation of the held net (257 in each held routing of release 1.1), so the frame is
-    # cut back from every shape of its own net by the frame's usual inner gap.
     set block [ord::get_db_block]
     set side 200
-    set gap [expr {$grow - $side}]
-    set own [dict create]
-    foreach {layer x0 y0 x1 y1 drawn} $boxes {
-        dict lappend own $layer [list [expr {$x0 - $gap}] [expr {$y0 - $gap}] [expr {$x1 + $gap}] [expr {$y1 + $gap}]]
-    }
     foreach {layer x0 y0 x1 y1 drawn} $boxes {
         if {$drawn} {
             odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
@@ -110,35 +137,10 @@ proc hold_wire_shapes {swire wire grow} {
                                [list [expr {$right - $side}] $bottom $right $top] \
                                [list $left $bottom $right [expr {$bottom + $side}]] \
                                [list $left [expr {$top - $side}] $right $top]] {
-                foreach piece [subtract_boxes [list $strip] [dict get $own $layer]] {
-                    lappend ::held_obstructions [odb::dbObstruction_create $block $layer {*}$piece]
-                }
+                lappend ::held_obstructions [odb::dbObstruction_create $block $layer {*}$strip]
             }
         }
     }
-}
-
-# Pieces of the boxes that lie outside every cut, each box as {x0 y0 x1 y1}
-proc subtract_boxes {boxes cuts} {
-    foreach cut $cuts {
-        lassign $cut cx0 cy0 cx1 cy1
-        set pieces {}
-        foreach box $boxes {
-            lassign $box x0 y0 x1 y1
-            if {$cx0 >= $x1 || $cx1 <= $x0 || $cy0 >= $y1 || $cy1 <= $y0} {
-                lappend pieces $box
-                continue
-            }
-            if {$cx0 > $x0} { lappend pieces [list $x0 $y0 $cx0 $y1] }
-            if {$cx1 < $x1} { lappend pieces [list $cx1 $y0 $x1 $y1] }
-            set mx0 [expr {max($x0, $cx0)}]
-            set mx1 [expr {min($x1, $cx1)}]
-            if {$cy0 > $y0} { lappend pieces [list $mx0 $y0 $mx1 $cy0] }
-            if {$cy1 < $y1} { lappend pieces [list $mx0 $cy1 $mx1 $y1] }
-        }
-        set boxes $pieces
-    }
-    return $boxes
 }
 
 # Hold every clock net: wire off, special stripes on, rule off and no guide, because a

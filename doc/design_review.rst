@@ -7,7 +7,9 @@ failing case. The plan and the specification were then fixed, and each finding
 names the testbench run or flow report that covers it. Findings DR10 to DR13
 came from a second reading of the plan, and DR14 to DR19 from a review of the
 clock structure of ``doc/spec.rst`` (Clock) against the databases of run
-``clock_taps``. Runs are described in
+``clock_taps``. DR20 to DR28 came from a review of the power-recovery clock
+tree (``doc/floorplan.rst``, Clock tree) against the tree-stage and
+global-route databases of run ``clock_power_dev12``. Runs are described in
 ``doc/verification.rst``.
 
 .. list-table::
@@ -170,6 +172,85 @@ clock structure of ``doc/spec.rst`` (Clock) against the databases of run
        gave estimated clock-pin slews up to 0.297 ns at the typical corner,
        against sign-off's 150 ps.
      - medium
-     - Each clock gate drives its loads through one ``sg13g2_buf_16`` beside
-       it.
+     - Each clock gate drives its loads through one buffer beside it
+       (``sg13g2_buf_16`` in release 1.1, ``sg13g2_buf_8`` from release 1.2,
+       when it drives at most 8 subtree buffers).
      - clocks check of sign-off (clock-pin slew)
+   * - DR20
+     - Groups of 8 split by count alone spanned up to 551 um where registers
+       are sparse. The worst leaves carried 124 to 139 fF and reached 0.150
+       to 0.155 ns at the typical corner on estimated wires, and 19 clock pins
+       exceeded 0.150 ns on the global route's wires.
+     - high
+     - A leaf group whose half-perimeter exceeds 160 um is split again, and
+       the tree's repair stage stops on a clock-pin slew over 0.20 ns at the
+       slow corner.
+     - ``cts_repair: worst register clock-pin slew`` line, and the clocks
+       check of sign-off (clock-pin slew)
+   * - DR21
+     - A gate's leaf joined ``u_fft.u_capture.frame_first_reg``, north of
+       the middle macro row, to 7 registers south of it. Its global route
+       detoured round the row, to 0.323 ns of slew at the typical corner and
+       0.511 ns of skew.
+     - high
+     - Every subtree net's sinks are sorted into the bands between the macro
+       rows before they are grouped, as the taps are.
+     - ``global_route_clock`` lines, and the clocks check of sign-off
+   * - DR22
+     - Built like ``clk_smp``, the free registers of ``clk_cfg`` arrived
+       0.53 ns before those behind its two gates, against 0.068 ns in
+       release 1.1. Before repair, a scan path into ``u_reg_port.hold_addr``
+       failed hold by 0.011 ns, and ``reg_ack`` was clocked 0.53 ns before
+       ``reg_rdata``.
+     - medium
+     - ``clk_cfg`` and its gates keep the tree builder's subtrees of release
+       1.1.
+     - ``CTS-0098`` lines of ``clk_cfg`` in the tree stage, and the timing
+       and port checks of sign-off
+   * - DR23
+     - The bin-power memory is balanced against its latest capture register,
+       while its worst read path ends at the earliest, so the setup check
+       sees only 0.053 ns of the 0.25 ns offset after the late derate.
+     - low
+     - None needed: that path has 0.703 ns of slack at the tree stage, above
+       the 0.4 to 0.6 ns of DR3. ``doc/floorplan.rst`` (Balancing) names the
+       register it counts from.
+     - ``6_sram_path_report`` of the final database
+   * - DR24
+     - The 0.25 ns offset of the five 256x32 macros had no written reason,
+       and the pad step rounds it to 0.30 to 0.33 ns, about 0.2 ns of the
+       own skew of 0.359 ns.
+     - low
+     - ``doc/floorplan.rst`` (Balancing) gives the reason, the hold margin
+       of the macro inputs.
+     - final clock report
+   * - DR25
+     - Gate clones of exactly 8 registers each need a gate, a leaf and 4 or
+       5 delay buffers at the full clock rate, for 8 registers.
+     - low
+     - Not changed. A larger minimum cluster moves the gates of release 1.1
+       and their registers' timing, for about 0.05 mW.
+     - ``clock_gates`` lines of the tree stage
+   * - DR26
+     - A gate with no loads on its output stopped the tree stage on a
+       division by zero, and the floorplan said that a gate of up to 8
+       registers drives its leaf through its driver.
+     - low
+     - A clock net without loads stops the stage with its name, and the text
+       matches the code: a gate with one leaf drives it directly.
+     - tree stage log
+   * - DR27
+     - The gates of ``clk_cfg`` are not moved to their registers, so one
+       driver lies 121 um from its leaves.
+     - low
+     - Not changed. These subtrees are those of release 1.1 (DR22).
+     - ``CTS-0098`` lines of ``clk_cfg``
+   * - DR28
+     - The inputs of the upper tree's first level reach 0.219 ns of slew at
+       the slow corner on estimated wires, and 0.232 ns at the typical corner
+       routed in release 1.1. They are buffer inputs, which the clock-pin
+       check does not see.
+     - low
+     - Not changed. The upper tree is that of release 1.1.
+     - ``report_check_types`` of the routing stages
+

@@ -121,21 +121,28 @@ First level (16 buffers)        1.173 to 1.253 ns
 Subtrees and leaves
 ~~~~~~~~~~~~~~~~~~~
 
-Below each tap and each clock gate, ``flow/cts.tcl`` builds the subtree
-itself. The sinks of the net are split by recursive bisection along the longer
-side into ``ceil(n / 8)`` compact groups of nearly equal count, and a leaf
-buffer is placed at each group's centroid. The leaf buffers are then grouped the
-same way, with a level buffer at each centroid, until at most 8 remain on the
-tap or gate. ``clk_cfg`` gets its whole tree the same way.
+Below each tap and each clock gate of ``clk_smp``, ``flow/cts.tcl`` builds
+the subtree itself. The sinks of the net are sorted into the three bands
+between the macro rows, as the taps are, and split in each band by recursive
+bisection along the longer side into ``ceil(n / 8)`` compact groups of nearly
+equal count. A group whose half-perimeter exceeds 160 um
+(``CTS_LEAF_SPAN``) is split again. A leaf buffer is placed at each group's
+centroid. The leaf buffers are then grouped the same way, with a level buffer
+at each centroid, until at most 8 remain on the tap or gate.
 
 The group size is the fanout limit of 8 in the cells' Liberty, which sign-off
 applies to clock nets too. The 5,582 registers lie on the 1.73 mm2 of core
 outside the macros, about 310 um2 each, so a group of 8 covers about 2,500 um2,
-some 50 um on a side. Its diameter follows from the placement and needs no
-limit of its own. In release 1.1 a register clock pin was 3.23 fF and a leaf
-wire 0.148 fF per um (17.77 pF over 5,501 sinks, and 19.26 pF over 130 mm of
-leaf wire, from ``runs/22_power.rst``), so a leaf of 8 carries about 26 fF of
-pins and 27 fF of wire.
+some 50 um on a side, where the registers are dense. In release 1.1 a register
+clock pin was 3.23 fF and a leaf wire 0.148 fF per um (17.77 pF over 5,501
+sinks, and 19.26 pF over 130 mm of leaf wire, from ``runs/22_power.rst``), so
+a dense leaf of 8 carries about 26 fF of pins and 27 fF of wire. Where the
+registers are sparse, a group of 8 can span several hundred um: in run
+``clock_power_dev12``, without the span limit, the worst leaves carried 124 to
+139 fF over 428 to 551 um and reached 0.150 to 0.155 ns at the typical corner,
+and one group joined registers on both sides of the middle macro row. The
+bands keep a leaf from crossing a row, and the span limit keeps a leaf of 8
+under about 26 fF plus 0.2 fF per um of half-perimeter, 58 fF.
 
 The masters follow from the slow-corner Liberty tables, at the 0.097 ns input
 transition row, against sign-off's clock slew limit of 0.150 ns. The energy
@@ -159,9 +166,17 @@ and the gate drivers use ``sg13g2_buf_8``. As a delay buffer, an
 ``sg13g2_buf_2`` driving one input has about the delay of an ``sg13g2_buf_4``
 (0.17 ns), with half its energy.
 
-A tap of 116 to 148 sinks has 15 to 19 leaves and one level of 3 buffers
-below it. A gate of up to 8 registers drives one leaf through its driver, one
-of up to 64 drives its leaves, and one of up to 512 one level above them.
+A tap of 116 to 148 sinks has about 20 to 30 leaves and one level of 3 or 4
+buffers below it. A gate whose registers fit one leaf drives that leaf
+directly, one with up to 8 leaves drives them through its driver, and a larger
+one drives a level above them.
+
+``clk_cfg`` and its two gates keep the tree builder's subtrees of release 1.1
+(``clock_tree_synthesis`` with ``sg13g2_buf_4`` to ``sg13g2_buf_16``, clusters
+of 8 within 120 um), which balance the gated registers against the free ones.
+Built like ``clk_smp``, the free registers arrived 0.53 ns before the gated
+ones, against 0.068 ns in release 1.1 (run ``clock_power_dev12``). That tree
+draws under 0.1 mW.
 
 In release 1.1 the tree builder (``clock_tree_synthesis``) built these
 subtrees. Its H-trees stopped at regions of at most 8 sinks and clustered none
@@ -178,7 +193,9 @@ A gate's subtree is one or two stages shallower than a tap's, and a macro's tap
 has no subtree, so each tap and gate whose latest sink arrives early gets delay
 buffers in front of it, 0.13 ns each, until its latest sink is within a step of
 the latest sink of the tree. The bin-power memory is balanced 0.25 ns ahead of
-that, for its read path, and the other macros 0.25 ns ahead as well. The clock
+its latest capture register, for its read path (``doc/design_review.rst``,
+DR3). The other macros are balanced 0.25 ns ahead of the latest sink, which
+gives their inputs hold margin against the registers that drive them. The clock
 spread at each stage of release 1.1's tree is in
 ``runs/16_clock_structure.rst``.
 

@@ -111,7 +111,11 @@ foreach inst $drivers {
     if {$gate ne ""} {
         set key "[string map {\\ {}} [$gate getName]].GCLK"
         if {![info exists ::so::activity($key)]} {
-            error "power_table: the workload gives no activity for $key"
+            if {$spef ne ""} {
+                error "power_table: the workload gives no activity for $key"
+            }
+            puts "power_table: no workload activity for $key, taken at the clock's rate"
+            set ::so::activity($key) $::so::activity(clk_smp)
         }
         set activity $::so::activity($key)
     } elseif {[dict get $clock_of $inst] eq "clk_cfg"} {

@@ -348,6 +348,19 @@ same RTL catches 94 in the ``bist`` run, and 28 and 100 still survive. The
 release runs ``release_1_0`` and ``release_1_1`` each caught 29 of 30 mutants
 and 19 of 20 control mutants, with 28 and 100 as their survivors.
 
+The clock gates of the FFT transform and the fast-attack window (commit
+``baeddb9``) moved the draw. A mutant check of sign-off (``--only mutants``) on
+that RTL caught 28 of 30 mutants and 18 of 20 control mutants, with survivors
+27, 28, 90 and 101. Survivor 101 is the mutant that the proofs call 100, which
+the draw now numbers differently. Survivors 27 and 90 only keep the transform
+clock running in idle cycles. With the new gates forced open, none of the
+twelve runs saw a gated register change in a cycle in which its gate was
+closed, so neither changes a port in the runs. Their proofs
+(``make mutant-proofs-open``, an ``agc_fft`` miter with the frame read data as
+free inputs) were not decided by ``abc pdr`` within 600 s, so they stand in
+``signoff/pending`` as misses of the bench and are not part of
+``make mutant-proofs``.
+
 ========  ====================================  =================================  ===============================
 Survivor  Place                                 Mutation                           Verdict
 ========  ====================================  =================================  ===============================
@@ -358,6 +371,10 @@ Survivor  Place                                 Mutation                        
 100       ``rtl/agc_blocker_search.sv`` line    ``start`` stuck at 1 in            changes no port, proved by
           39, ``u_decision.u_search``           ``start | searching``              ``make mutant-proofs``
           ``.u_search_gate.enable``
+27        ``rtl/agc_clock_gate.sv`` line 10,    ``enable`` stuck at 1              proof not decided, pending
+          ``u_fft.u_transform_gate``
+90        ``rtl/agc_fft.sv`` line 102,          ``settle_count != 4'd0``           proof not decided, pending
+          ``u_fft.settle_count``                inverted
 ========  ====================================  =================================  ===============================
 
 Survivor 94

@@ -35,11 +35,33 @@ SEARCH_BROKEN = [
     (48, "& (power_mid > threshold);", "& (power_mid >= threshold);"),
 ]
 
+TRANSFORM_OPEN = [
+    (112, ".enable      (start | busy | (settle_count != 4'd0)),", ".enable      (1'b1),"),
+]
+
+SETTLE_STUCK = [
+    (102, "end else if (settle_count != 4'd0) begin", "end else if (!(settle_count != 4'd0)) begin"),
+]
+
+# Owning the wrong buffer hands the transform's writes to the capture's memories
+TRANSFORM_BROKEN = [
+    (129, "buffer_owned <= frame_buffer ? 2'b10 : 2'b01;", "buffer_owned <= frame_buffer ? 2'b01 : 2'b10;"),
+]
+
+# A frame that ends during a transform restarts it
+SETTLE_BROKEN = [
+    (92, "assign start = frame_done & ~busy;", "assign start = frame_done;"),
+]
+
 MUTANTS = {
     "28": [SYNC_UNRESET, ("rtl/agc_reg_port.sv", "agc_reg_port_mutant", PORT_EDITS)],
     "28_broken": [SYNC_UNRESET, ("rtl/agc_reg_port.sv", "agc_reg_port_mutant", PORT_EDITS + PORT_BROKEN)],
     "100": [("rtl/agc_blocker_search.sv", "agc_blocker_search_mutant", SEARCH_EDITS)],
     "100_broken": [("rtl/agc_blocker_search.sv", "agc_blocker_search_mutant", SEARCH_EDITS + SEARCH_BROKEN)],
+    "27": [("rtl/agc_fft.sv", "agc_fft_mutant", TRANSFORM_OPEN)],
+    "27_broken": [("rtl/agc_fft.sv", "agc_fft_mutant", TRANSFORM_OPEN + TRANSFORM_BROKEN)],
+    "90": [("rtl/agc_fft.sv", "agc_fft_mutant", SETTLE_STUCK)],
+    "90_broken": [("rtl/agc_fft.sv", "agc_fft_mutant", SETTLE_STUCK + SETTLE_BROKEN)],
 }
 
 

@@ -588,12 +588,16 @@ Clock
      of at most 200, each with a tap at its centroid. Each macro takes its
      four clock pins from a tap of its own at the pins, which lie in the band
      that they face.
-   * The tree builder builds the subtree below each tap and gate, in clusters
-     of at most 8 within 120 um. A buffer whose loads exceed the fanout limit
-     of 8 is split into copies of ``sg13g2_buf_8`` on the same input, and each
-     gate drives its loads through one ``sg13g2_buf_16`` beside it, because
-     ``sg13g2_slgcp_1`` is too weak to drive several buffers at a sharp edge.
-   * Each tap and gate whose latest sink is early gets ``sg13g2_buf_4`` delay
+   * Below each tap and gate, the sinks of each band are split into compact
+     groups of at most 8, as evenly as their count allows and within 160 um of
+     half-perimeter, each on an ``sg13g2_buf_4`` leaf at its centroid. The
+     leaves are grouped the same way under ``sg13g2_buf_8`` level buffers
+     until at most 8 remain. Each gate with more than one load drives them
+     through one ``sg13g2_buf_8`` beside it, because ``sg13g2_slgcp_1`` is too
+     weak to drive several buffers at a sharp edge. ``clk_cfg`` and its gates
+     get their subtrees from the tree builder, in clusters of at most 8 within
+     120 um.
+   * Each tap and gate whose latest sink is early gets ``sg13g2_buf_2`` delay
      buffers in front of it, to within half a buffer's delay of the latest
      register of the unpadded tree (``flow/clock_balance.tcl``). The 256x32
      macros are balanced 0.25 ns ahead of that, which keeps the hold repair at
@@ -602,7 +606,7 @@ Clock
      at the slow corner. Both offsets count inside the 0.6 ns.
 
    The derivation of the trunk and the measured figures are in
-   ``doc/floorplan.rst`` (Clock tree). Nets between clock buffers carry a
+   ``doc/floorplan.rst`` (Clock tree). Nets between clock drivers carry a
    non-default rule of double width and spacing on Metal4 and Metal5, and the
    nets to the registers and macros use the default rule. The clock nets are
    routed in the detailed routing stage together with the signal nets, and are

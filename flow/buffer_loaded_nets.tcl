@@ -38,6 +38,9 @@ proc buffer_loaded_nets {prefix} {
         set loads {}
         foreach iterm [$net getITerms] {
             if {$iterm eq $driver} continue
+
+            # Leave the clock gates on their net, because the tree's cells are dont_touch
+            if {[[$iterm getInst] isDoNotTouch]} continue
             lassign [$iterm getAvgXY] found x y
             if {!$found} {
                 lassign [[$iterm getInst] getLocation] x y

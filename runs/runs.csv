@@ -57,3 +57,11 @@ clock_diodes,2026-12-21,2a067a1,5_2_route,,,,,0,,detailed routing with the clock
 clock_wiring_fixed,2026-12-21,833a478,6_final,0.160,0.000,0.050,0,0,,run clock_diodes' detailed routing taken through routed repair (2081 s) and ECO (1909 s) with the clock nets held: clock wiring 0 rewired/rebuffered/open/rule/narrow/spacing at every stage; ECO found 0 open nets in the SPEF and 0 without wire; clock report 2.214 ns insertion 0.441 ns skew; views committed in eb7ef18
 clock_wiring_fixed_signoff,2026-12-21,eb7ef18,signoff,0.298,0.000,0.069,0,0,2432900,signoff run (-j 6) on the flow folder of run clock_wiring_fixed with the views of eb7ef18: SIGNOFF PASS 31 passed incl. rebuilt lvs drc (3088 s) routing clocks and record; power 60.6 mW
 release_1_1,2026-12-21,eb7ef18,signoff,0.298,0.000,0.069,0,0,1404489,make signoff THREADS=8 SIGNOFF_ARGS=--record in a fresh clone with an empty build/ (11944 s): SIGNOFF PASS with 30 checks and every own check passing; clock wiring 0 rewired/rebuffered/open/rule/narrow/spacing at every stage after detailed routing; own clock report 2.214 ns insertion and 0.441 ns skew (+5 ps from detailed routing); 9 of 9 views equal to the committed ones; IR 0.098%; 60.6 mW; 29/30 and 19/20 mutants; release bars (--release -j 14) SIGNOFF PASS 31 passed in 846 s
+clock_power_a,2026-12-21,uncommitted,4_2_cts_repair,0.070,0.000,0.080,,,,release 1.1 placement (build/flow2) with the tree builder given sg13g2_buf_4/8 and -sink_clustering_buffer sg13g2_buf_4: leaves came out sg13g2_buf_8 (the builder uses its tree buffer) and 1270 of them; clock network 15.1 mW at the tree stage (own power table with the release 1.1 activity); stopped during global route
+clock_power_b,2026-12-21,uncommitted,4_2_cts_repair,0.070,0.000,0.080,,,,as clock_power_a with a cluster diameter of 160 um: the same 1270 leaves (no clustering under 200 sinks); stopped
+clock_power_c,2026-12-21,uncommitted,5_1_grt,-0.770,-18.660,0.030,,,,tree builder with sg13g2_buf_4 tree buffers: 1270 sg13g2_buf_4 leaves and 211 pads; clock network 11.3 mW at the tree stage; release 1.1's tree reads -0.670 at global route
+clock_power_d,2026-12-21,34ffce2,5_1_grt,,,,,,,own subtrees (even_groups of 8, sg13g2_buf_4 leaves, sg13g2_buf_8 levels, sg13g2_buf_16 gate drivers), sg13g2_buf_2 pads: 708 leaves, 179 pads, clock network 8.6 mW and total 47.1 mW estimated at the tree stage; tree repair setup +0.050; global route stopped with GRT-0116 in the incremental route after repair
+clock_power_e,2026-12-21,34ffce2,5_1_grt,-0.760,-17.080,0.030,,,,clock_power_d with sg13g2_buf_8 gate drivers; clock spread 1.792 to 2.186 ns at global route; the stage then stopped on a script edit after its reports
+clock_power_dev12,2026-12-22,baeddb9,5_1_grt,-1.030,-23.300,0.010,,,,make signoff THREADS=8 in a fresh clone with the RTL clock gates; stopped after global route on the review's findings: leaves up to 139 fF and 0.155 ns typical clock-pin slew, a gate leaf across the middle macro row (0.323 ns), clk_cfg spread 0.53 ns
+hold_frames,2026-12-22,4bafe81,5_3_route_repair,,,,,,,routed repair of release 1.1's 5_2_route.odb (build/flow2) with the frame strips cut back from each held net's own shapes: still 257 markers all inside held clock nets (157 Metal5 0.40 x 0.22 um and 74 Metal4 0.28 x 0.40 um across jog gaps); stopped after its routing
+clock_power_f,2026-12-22,c611051,5_1_grt,-0.960,-22.680,-0.020,,,,candidate tree on the new netlist (bands and a 160 um leaf span, clk_cfg on the tree builder): 1043 leaves, 131 levels, 151 pads; tree repair setup -0.270 (mixer cos_q, Q side +5 ns); worst clock-pin slew 0.124 ns slow; clock spread 1.768 to 2.139 ns at global route

@@ -51,6 +51,14 @@ core_area = (cell_area + macro_area) / utilization
 core_width = snap_up(math.sqrt(core_area * 1.6), site_width)
 core_height = snap_up(core_area / core_width, row_height)
 
+# Hold the core of the frozen outline, where one is given: the netlist's area no longer
+# sets the outline once the block has been handed over
+if os.environ.get("CORE_SIZE"):
+    core_width, core_height = (float(value) for value in os.environ["CORE_SIZE"].split())
+    if abs(core_width / site_width - round(core_width / site_width)) > 1e-6 \
+            or abs(core_height / row_height - round(core_height / row_height)) > 1e-6:
+        sys.exit(f"floorplan: CORE_SIZE {core_width} x {core_height} um is off the site and row grid")
+
 # Keep a margin for the pins, on the track grids of both directions
 margin_x = 20 * site_width
 margin_y = 3 * row_height

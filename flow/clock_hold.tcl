@@ -114,7 +114,9 @@ proc hold_wire_shapes {swire wire grow} {
     # Join the segments of a jog. Two parallel segments of one net a track apart lie
     # 0.02 um (Metal5) or 0.08 um (Metal4) apart as separate boxes, with the jog's box over
     # the gap, and each of the 257 markers of every held routing in release 1.1 lay across
-    # such a gap. Each such pair is drawn overlapping by 5 nm.
+    # such a gap. Each such pair is drawn overlapping by 5 nm. The markers stayed, as they
+    # did with the frames cut back from the net's own shapes (runs hold_frames and
+    # hold_frames_joined), so the router's passes stay capped.
     set boxes [join_close_boxes $boxes]
 
     # Segments and patches as drawn, and on the rule layers a frame of routing obstructions

@@ -65,3 +65,4 @@ clock_power_e,2026-12-21,34ffce2,5_1_grt,-0.760,-17.080,0.030,,,,clock_power_d w
 clock_power_dev12,2026-12-22,baeddb9,5_1_grt,-1.030,-23.300,0.010,,,,make signoff THREADS=8 in a fresh clone with the RTL clock gates; stopped after global route on the review's findings: leaves up to 139 fF and 0.155 ns typical clock-pin slew, a gate leaf across the middle macro row (0.323 ns), clk_cfg spread 0.53 ns
 hold_frames,2026-12-22,4bafe81,5_3_route_repair,,,,,,,routed repair of release 1.1's 5_2_route.odb (build/flow2) with the frame strips cut back from each held net's own shapes: still 257 markers all inside held clock nets (157 Metal5 0.40 x 0.22 um and 74 Metal4 0.28 x 0.40 um across jog gaps); stopped after its routing
 clock_power_f,2026-12-22,c611051,5_1_grt,-0.960,-22.680,-0.020,,,,candidate tree on the new netlist (bands and a 160 um leaf span, clk_cfg on the tree builder): 1043 leaves, 131 levels, 151 pads; tree repair setup -0.270 (mixer cos_q, Q side +5 ns); worst clock-pin slew 0.124 ns slow; clock spread 1.768 to 2.139 ns at global route
+hold_frames_joined,2026-12-22,1bc8a0c,5_3_route_repair,,,,,,,routed repair of release 1.1's 5_2_route.odb with the frames cut back and the segments of each jog drawn overlapping by 5 nm: still 257 markers inside held clock nets; stopped after its routing

@@ -1,0 +1,71 @@
+Power tree and gates, release 1.2 candidate
+===========================================
+
+Release 1.2 recovers clock and register power at the same clock, outline and
+limits. ``runs/22_power.rst`` gives release 1.1's power by group and class,
+which led to three changes:
+
+* Own subtrees below the taps and gates of ``clk_smp`` (``flow/cts.tcl``,
+  ``doc/floorplan.rst``, Clock tree): leaves of at most 8 sinks within one band
+  and 160 um of half-perimeter on ``sg13g2_buf_4``, levels and gate drivers on
+  ``sg13g2_buf_8``, and ``sg13g2_buf_2`` delay buffers. Release 1.1 had the
+  tree builder's 1,270 ``sg13g2_buf_16`` leaves of 4.3 sinks and 483 dummy
+  loads.
+* Every clock net between drivers, clock gates included, on the double rule.
+* Clock gates on the FFT transform (747 registers, idle in 33% of the workload)
+  and the fast-attack window (71 registers, empty in over 99%), behind
+  ``agc_clock_gate`` (``doc/spec.rst``).
+
+Trials
+------
+
+Each tree was judged with the own power table at the tree stage and with the
+slack at global route before any detailed routing (``runs/runs.csv``).
+
+=======================  ============  ==========  ===========  ==================================
+Run                      Clock net     Setup, GR   Hold, GR     Result
+=======================  ============  ==========  ===========  ==================================
+release 1.1's tree       23.2 mW       -0.670 ns   +0.050 ns    reference
+``clock_power_c``        11.3 mW       -0.770 ns   +0.030 ns    tree builder, buf_4: 211 pads
+``clock_power_e``        8.6 mW        -0.760 ns   +0.030 ns    own subtrees
+``clock_power_dev12``                  -1.030 ns   +0.010 ns    stopped on the review (DR20 to 22)
+``clock_power_f``        8.9 mW        -0.960 ns   -0.020 ns    bands, 160 um span, clk_cfg as 1.1
+=======================  ============  ==========  ===========  ==================================
+
+The clock figures are estimates at the tree stage, with release 1.1's
+activity and the new gates at the full clock rate. ``clock_power_dev12`` and
+``clock_power_f`` carry the new RTL, whose placement put the mixer's
+``cos_q`` path 0.27 ns short at the tree stage (``+0.02`` in release 1.1), with
+over 5 ns after its registers.
+
+Review
+------
+
+The new tree was reviewed on the databases of ``clock_power_dev12``
+(``doc/design_review.rst``, DR20 to DR28). Its two high findings, leaves of up
+to 139 fF and 0.155 ns of typical clock-pin slew, and a gate leaf across the
+middle macro row at 0.323 ns, are fixed by the bands and the span limit. On
+``clock_power_f`` the worst register clock-pin slew is 0.124 ns at the slow
+corner after the tree's repair, and the clock spread at global route is 1.768
+to 2.139 ns, against 1.754 to 2.265 ns.
+
+Markers inside held clock nets
+------------------------------
+
+Every marker that the router leaves while the clock nets are held is a Metal
+Spacing marker across the gap between two parallel segments of one rule net a
+track apart, joined by a jog: 0.40 x 0.22 um on Metal5 (a 0.02 um gap) and
+0.28 x 0.40 um on Metal4 (a 0.08 um gap), with the jog's own box over the gap.
+
+==========================================================  =======
+Held shapes (routed repair of release 1.1's routing)        Markers
+==========================================================  =======
+Release 1.1: boxes as routed, frame around each box         257
+``hold_frames``: frames cut back from the net's own boxes   257
+``hold_frames_joined``: also jog segments overlapping       257
+==========================================================  =======
+
+Neither the frames nor the gaps between the boxes are the cause, and it was
+not found. The candidate keeps the overlapping segments, its routed repair
+left 238 such markers and no other, and the router's passes stay capped at 8
+in the held sessions.

@@ -19,8 +19,9 @@ SDC_SHIFT := constraints/pointer_agc_shift.sdc
 
 # Floorplan and placement settings
 CORE_UTILIZATION ?= 0.54
-# Core of the outline frozen at release 1.1 (doc/floorplan.rst, Core size)
+# Core and north band of the floorplan frozen at release 1.1 (doc/floorplan.rst, Core size)
 CORE_SIZE ?= 1943.04 1217.16
+NORTH_BAND ?= 366.66
 MACRO_HALO ?= 10
 PLACE_DENSITY ?= 0.60
 GPL_TIMING_DRIVEN ?= 1
@@ -36,7 +37,7 @@ FLOW_DIR ?= build/flow
 FLOW_SRC := flow
 F := $(FLOW_DIR)
 export THREADS PLATFORM_DIR RTL_FILES RTL_INCS RTL_PARAMS SDC_FUNC SDC_SHIFT
-export CTS_LEAF_BUFFER CTS_TREE_BUFFER CTS_LEAF_SPAN CORE_UTILIZATION CORE_SIZE MACRO_HALO PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN FLOW_DIR FLOW_SRC
+export CTS_LEAF_BUFFER CTS_TREE_BUFFER CTS_LEAF_SPAN CORE_UTILIZATION CORE_SIZE NORTH_BAND MACRO_HALO PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN FLOW_DIR FLOW_SRC
 
 .PHONY: synth floorplan place ci-flow clean FORCE
 
@@ -69,7 +70,7 @@ $(eval $(call stage,2_1_netlist,$(F)/1_synth.v $(FLOW_SRC)/netlist.tcl $(FLOW_SR
     $(OPENROAD) $(FLOW_SRC)/netlist.tcl))
 $(eval $(call stage,2_2_scan,$(F)/2_1_netlist.odb $(FLOW_SRC)/scan_replace.py,,\
     $(OPENROAD) -python $(FLOW_SRC)/scan_replace.py))
-$(eval $(call stage,2_3_floorplan,$(F)/2_2_scan.odb $(F)/1_synth_units.txt $(FLOW_SRC)/floorplan.py,CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_SIZE="$(CORE_SIZE)" MACRO_HALO=$(MACRO_HALO),\
+$(eval $(call stage,2_3_floorplan,$(F)/2_2_scan.odb $(F)/1_synth_units.txt $(FLOW_SRC)/floorplan.py,CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_SIZE="$(CORE_SIZE)" NORTH_BAND=$(NORTH_BAND) MACRO_HALO=$(MACRO_HALO),\
     $(OPENROAD) -python $(FLOW_SRC)/floorplan.py))
 $(eval $(call stage,2_4_pins,$(F)/2_3_floorplan.odb $(FLOW_SRC)/pins.py,MACRO_HALO=$(MACRO_HALO),\
     $(OPENROAD) -python $(FLOW_SRC)/pins.py))

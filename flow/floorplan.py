@@ -126,6 +126,12 @@ free_height = core_height - north_row - middle_row - south_row
 share = north_area / (north_area + south_area) if north_area + south_area > 0 else 0.5
 share = min(max(share, 0.3), 0.7)
 north_band = snap_down(free_height * share, row_height)
+
+# Hold the middle row of the frozen floorplan, where its north band is given
+if os.environ.get("NORTH_BAND"):
+    north_band = float(os.environ["NORTH_BAND"])
+    if abs(north_band / row_height - round(north_band / row_height)) > 1e-6:
+        sys.exit(f"floorplan: NORTH_BAND {north_band} um is not a whole number of rows")
 print(f"floorplan: north band logic {north_area:.0f} um2, south band logic {south_area:.0f} um2, "
       f"north band {north_band:.1f} um and south band {free_height - north_band:.1f} um high")
 

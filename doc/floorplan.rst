@@ -28,7 +28,12 @@ Starting utilization                   53.87%
 =====================================  ==============
 
 The core width is ``sqrt(1.6 * A)`` and its height ``sqrt(A / 1.6)``, rounded
-to the placement rows and sites. The flow's buffers, the clock tree and the
+to the placement rows and sites. The outline was frozen with release 1.1, so
+the flow now holds that core (``CORE_SIZE``, 1,943.04 x 1,217.16 um) and that
+north band (``NORTH_BAND``, 366.66 um), whatever the netlist's area. The clock
+gates of release 1.2 made the scan netlist smaller (640,447 um2), which would
+have shrunk the core to 1,942.08 x 1,213.38 um and moved the middle row one
+row south. With the frozen core its starting utilization is 53.80%. The flow's buffers, the clock tree and the
 hold repair then raise the utilization, and each stage reports it.
 
 
@@ -198,6 +203,13 @@ DR3). The other macros are balanced 0.25 ns ahead of the latest sink, which
 gives their inputs hold margin against the registers that drive them. The clock
 spread at each stage of release 1.1's tree is in
 ``runs/16_clock_structure.rst``.
+
+After the repair at the tree stage, each register that still misses setup
+while its outputs have over 1 ns to spare is clocked late through one
+``sg13g2_buf_2`` between its leaf and its clock pin, about 0.15 ns. On the
+placement of run ``clock_power_f`` this took 6 of the mixer's ``cos_q``
+registers from -0.27 to -0.08 ns, with over 5 ns after them, and moved the
+latest estimated sink from 2.080 to 2.134 ns (run ``clock_power_g``).
 
 Clock net rule
 ~~~~~~~~~~~~~~

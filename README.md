@@ -16,12 +16,32 @@ SRAM macros.
 clone of commit `eb7ef18` with an empty `build/` gave `SIGNOFF PASS pointer_agc: 30 passed` with every
 own check passing (run `release_1_1`, `runs/21_release_1_1.rst`), and the
 release bars (`signoff run --release`) on the same build gave
-`SIGNOFF PASS pointer_agc: 31 passed`. Every figure below is from that release, with release
+`SIGNOFF PASS pointer_agc: 31 passed`. Every figure in the table below is from that release, with release
 1.0's beside it where it moved. Release 1.1 holds the clock nets fixed from
 detailed routing on, adds the shift-mode timing models, a two-sided view check,
 freeze coverage to the registers behind the clock gates, and the mutant proofs
 among the own checks. Release 1.0 (commit `906b71a`, run `release_1_0`,
 `runs/17_release.rst`) stays buildable and recorded.
+
+**Release 1.2, in progress:** clock and register power recovery at the same
+clock, outline and limits (`runs/22_power.rst`, `runs/23_power_candidate.rst`).
+It is not yet released. The candidate run `clock_power_candidate` (a fresh
+clone of commit `a796892`, `make signoff THREADS=8`, its routed repair
+restarted once in its own folder) met every sign-off figure that it measured
+except the hand-off views, which are those of release 1.1, and its die, which
+came out 0.2% small because the floorplan still sized the core from the
+netlist. The flow now holds release 1.1's core and north band, and a second
+candidate of commit `9c46601` is running to produce the views that release 1.2
+will commit. Its figures:
+
+| Figure | Release 1.1 | Candidate `clock_power_candidate` |
+|---|---|---|
+| Workload power, typical (sign-off `power`) | 60.6 mW | 44.4 mW (target 54.0) |
+| Clock network (own power table, `make power-table`) | 22.5 mW | 7.7 mW (target 15.0) |
+| Setup, worst of both modes and all corners | +0.298 ns | +0.119 ns (mixer `cos_q`) |
+| Hold, fast corner | +0.069 ns | +0.065 ns |
+| `clk_smp` insertion and skew, own report | 2.214 and 0.441 ns | 2.178 and 0.399 ns |
+| Die | 1,962.24 x 1,239.84 um | 1,961.28 x 1,236.06 um (held again from `4805f87`) |
 
 ## Targets and results
 
@@ -65,7 +85,11 @@ Closed:
 - Specification, interface, integration notes, review table and reference
   model.
 - RTL of every unit at full size, with `CHANNELS` = 1, the count nearest
-  33,000 cells. RTL freeze from commit `da41da8`; no RTL change since.
+  33,000 cells. RTL freeze from commit `da41da8`. For release 1.2 the FFT
+  transform and the fast-attack window got clock gates (commit `baeddb9`,
+  `doc/spec.rst`); the locked testbench, the four-state reset check and the
+  sign-off's lock, design, bench, coverage, mutant and equivalence checks pass
+  on it.
 - Testbench: twelve runs matching the model bit for bit and the gain strobes
   cycle for cycle, among them register writes landed in, before and after a
   start step (`write_at_start`) and `STATUS` reads landed at the BIST
@@ -84,7 +108,10 @@ Closed:
   `doc/floorplan.rst`, Clock tree): clock gates cloned by register cluster, a
   trunk from the pin, an upper tree built level by level to taps and gates,
   and delay buffers that balance each tap and gate, with the rule of each
-  class of clock net derived in `doc/floorplan.rst` (Clock net rule).
+  class of clock net derived in `doc/floorplan.rst` (Clock net rule). For
+  release 1.2 the subtrees below the taps and gates are the flow's own, with
+  `sg13g2_buf_4` leaves of up to 8 sinks, derived for power and slew in
+  `doc/floorplan.rst` (Subtrees and leaves) and reviewed (DR20 to DR28).
 - Clock nets held fixed from the detailed routing on (`doc/floorplan.rst`,
   Clock net rule and Clock routing; `runs/20_clock_routing.rst`): the clock's
   antenna diodes are placed in the detailed routing stage; the routed repair
@@ -108,10 +135,12 @@ Closed:
 - Own checks in `make signoff`, each seen to fail once on a bad input:
   four-state reset check, scan shift through all eight chains, clock report,
   freeze coverage and slack per unit, SRAM read paths, clock wiring, mutant
-  proofs, open nets in the final SPEF, the floorplan, and the view check.
+  proofs, open nets in the final SPEF, the floorplan, the view check, and the
+  power table's clock network against 15.0 mW (it fails on release 1.1 at
+  22.484 mW, `runs/22_power.rst`).
 - CI (`.ci/run`) from a fresh clone with an empty HOME: passed on the release
-  commit `eb7ef18` in 517 s and on `ca16cf4`, the release record, in 432 s
-  (the commits after `eb7ef18` change only documents and run records).
+  commit `eb7ef18` in 517 s and on `ca16cf4`, the release record, in 432 s,
+  and on `a796892` of the release 1.2 work.
 
 Open:
 - The clock nets are routed in the same detailed routing pass as the signals,
@@ -123,9 +152,20 @@ Open:
   boxes of one clock net, which it cannot repair. The stages count those
   markers apart and stop only on markers that involve another net, and the
   router's passes are capped at 8 in those sessions (257 such markers in each
-  held routing of run `release_1_1`).
-- Three upper-tree clock nets that also drive a clock gate keep the default
-  rule, because the rule goes to nets whose loads are all buffers.
+  held routing of run `release_1_1`, 238 in the candidate). Every one lies
+  across the gap of a jog between two segments a track apart. Neither cutting
+  the obstruction frames back from the net's own shapes nor drawing the jog's
+  segments overlapping removed any (`runs/23_power_candidate.rst`); the cause
+  is not found.
+- Release 1.2 is not made. The second candidate (commit `9c46601`) must finish
+  and its views be committed before the clean `make signoff` of the release.
+- Mutants 27 and 90 on the FFT transform gate survive the sign-off draw. Both
+  only keep the gate open in idle cycles, but their proofs
+  (`make mutant-proofs-open`) were not decided within 600 s, so they stand in
+  `signoff/pending`.
+- The late clock of the mixer's `cos_q` registers (commit `c4923e1`) was judged
+  at the tree stage and global route only, and was not part of the review of
+  the new tree (`doc/design_review.rst`, DR20 to DR28).
 - In the trial run `clock_taps` sign-off's LVS found one short that neither
   the router nor a KLayout connectivity trace of the GDS found. The cause is
   not known. It did not recur in runs `release_1_0`,
@@ -135,9 +175,9 @@ Open:
   checks the database for such nets, and `make clock-wiring` finds a clock net
   without a wire in every stage; a signal net that lost its whole wire after
   the ECO stage would be left to sign-off's own checks.
-- Mutant survivors 28 and 100 of the sign-off mutant check remain. Each is
-  proved to change no port by `make mutant-proofs`, which `make signoff` runs
-  and CI does not.
+- Mutant survivors 28 and 100 (101 in the draw on the release 1.2 RTL) remain.
+  Each is proved to change no port by `make mutant-proofs`, which
+  `make signoff` runs and CI does not.
 
 ## Using the repository
 
@@ -152,6 +192,8 @@ the project's sign-off tool. `.ci/run` installs what is missing.
 | `make bench` | every testbench run in Verilator |
 | `make xcheck` | the four-state reset check in Icarus (`make xcheck-fault` shows it failing) |
 | `make mutant-proofs` | the equivalence proofs of surviving mutants 28 and 100, and the broken variants that must fail |
+| `make mutant-proofs-open` | the proofs of mutants 27 and 90 on the FFT transform gate, not yet decided |
+| `make power-table` | the own power table (by group, clock class, gate, unit and macro) of the sign-off run in `build/signoff/pointer_agc`, and the clock network against 15.0 mW |
 | `make model`, `make cases` | sine tables and their SFDR check; the testbench cases |
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement |
 | `make gds` | scan stitching, clock tree, routing, routed repair, routed ECO, fill and GDS |

@@ -69,3 +69,49 @@ Neither the frames nor the gaps between the boxes are the cause, and it was
 not found. The candidate keeps the overlapping segments, its routed repair
 left 238 such markers and no other, and the router's passes stay capped at 8
 in the held sessions.
+
+First candidate
+---------------
+
+Run ``clock_power_candidate`` is ``make signoff THREADS=8`` in a fresh clone
+of commit ``aea92e2`` with an empty ``build/``. Its routed repair stopped with
+``ODB-0370``: the enable net of ``u_decision.u_schedule.u_dwell_gate`` was over
+the slew search limit of the loaded-net buffering, which tried to move the
+gate's ``GATE`` pin, a dont_touch tree cell, onto a new buffer. Commit
+``a796892`` leaves dont_touch cells on their net, and the same folder was
+pulled to that commit and ``make signoff`` run again, which rebuilt the routed
+repair and every later stage. No earlier stage's inputs changed.
+
+Its sign-off passed every check except ``rebuilt`` (the committed views are
+release 1.1's), with all own checks passing. Its die came out 1,961.28 x
+1,236.06 um, because the floorplan still sized the core for 54% of a netlist
+that the clock gates had made smaller. Commits ``4805f87`` and ``9c46601`` hold
+release 1.1's core and north band, and the second candidate (commit
+``9c46601``, with the late clock of commit ``c4923e1``) rebuilds the same
+outline, macro places and pins as release 1.1, all 255 pins equal after
+``2_4_pins``.
+
+========================================  ===============  ===========================
+Figure                                    ``release_1_1``  ``clock_power_candidate``
+========================================  ===============  ===========================
+Workload power (sign-off ``power``)       60.584 mW        44.391 mW
+Clock network (own table)                 22.484 mW        7.700 mW
+Registers                                 19.951 mW        18.530 mW
+Macros                                    9.469 mW         9.469 mW
+Other logic                               8.623 mW         8.636 mW
+Clock leaves                              15.198 mW        4.253 mW
+Clock subtree and gate drivers            4.710 mW         1.435 mW
+Delay pads                                0.832 mW         0.521 mW
+Setup, worst                              +0.298 ns        +0.119 ns
+Hold, worst (fast corner)                 +0.069 ns        +0.065 ns
+Insertion, own report                     2.214 ns         2.178 ns
+Skew, own report                          0.441 ns         0.399 ns
+Clock nets                                1,810            1,524
+Clock buffers (and dummy loads)           1,748 (483)      1,456 (8)
+Leaves, sinks each                        1,270, 4.3       1,043, 5.3
+========================================  ===============  ===========================
+
+The worst setup path is the mixer's ``cos_q[23]``, which the tree stage had
+left 0.27 ns short on this placement. The second candidate clocks the six worst
+``cos_q`` registers late (``doc/floorplan.rst``, Balancing), which took the tree
+stage from -0.27 to -0.08 ns on the same placement (run ``clock_power_g``).

@@ -115,3 +115,6 @@ The worst setup path is the mixer's ``cos_q[23]``, which the tree stage had
 left 0.27 ns short on this placement. The second candidate clocks the six worst
 ``cos_q`` registers late (``doc/floorplan.rst``, Balancing), which took the tree
 stage from -0.27 to -0.08 ns on the same placement (run ``clock_power_g``).
+
+The layout picture of the first candidate is ``runs/routed_candidate_1_2.png``
+(written by ``flow/stream_gds.py`` with its GDS).

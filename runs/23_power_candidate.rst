@@ -118,3 +118,21 @@ stage from -0.27 to -0.08 ns on the same placement (run ``clock_power_g``).
 
 The layout picture of the first candidate is ``runs/routed_candidate_1_2.png``
 (written by ``flow/stream_gds.py`` with its GDS).
+
+Second candidate
+----------------
+
+Run ``clock_power_candidate2`` is ``make signoff THREADS=8`` in a fresh clone
+of commit ``9c46601``. After ``2_4_pins`` its die, core, macro places and all
+255 pins equal release 1.1's. Its tree repair ended at +0.040 ns of setup and
++0.080 ns of fast-corner hold with no register clocked late, a worst clock-pin
+slew of 0.130 ns at the slow corner, and a clock spread of 1.720 to 2.074 ns.
+
+Its global route stopped in the incremental route after repair with
+``GRT-0229``, a vertical edge usage of 65535 against a limit of 2800 at gcell
+(27, 39), near (194, 281) um in the west band. A usage of 65535 is an
+underflow of the router's own count, not a demand of the design. Routing the
+24 buffers of ``repair_design`` in an incremental session of their own (trial
+``grt_split``) stopped the same way at the same gcell when that session ended,
+so that change was not kept. The stop is not yet worked round, and release 1.2
+needs a candidate that routes before its views can be committed.

@@ -30,9 +30,10 @@ clone of commit `a796892`, `make signoff THREADS=8`, its routed repair
 restarted once in its own folder) met every sign-off figure that it measured
 except the hand-off views, which are those of release 1.1, and its die, which
 came out 0.2% small because the floorplan still sized the core from the
-netlist. The flow now holds release 1.1's core and north band, and a second
-candidate of commit `9c46601` is running to produce the views that release 1.2
-will commit. Its figures:
+netlist. The flow now holds release 1.1's core and north band. A second candidate of
+commit `9c46601` rebuilt release 1.1's outline, macros and pins exactly, and
+stopped in global route on a router error (`GRT-0229`, an edge usage of
+65535) that is not yet worked round. The first candidate's figures:
 
 | Figure | Release 1.1 | Candidate `clock_power_candidate` |
 |---|---|---|
@@ -157,7 +158,10 @@ Open:
   the obstruction frames back from the net's own shapes nor drawing the jog's
   segments overlapping removed any (`runs/23_power_candidate.rst`); the cause
   is not found.
-- Release 1.2 is not made. The second candidate (commit `9c46601`) must finish
+- Release 1.2 is not made. The second candidate (commit `9c46601`) stopped in
+  global route with `GRT-0229` (a vertical edge usage of 65535 at one gcell)
+  when timing repair began in the incremental route; routing the repair's
+  buffers in a session of their own did not avoid it. A candidate must route
   and its views be committed before the clean `make signoff` of the release.
 - Mutants 27 and 90 on the FFT transform gate survive the sign-off draw. Both
   only keep the gate open in idle cycles, but their proofs

@@ -82,8 +82,12 @@ gate's ``GATE`` pin, a dont_touch tree cell, onto a new buffer. Commit
 pulled to that commit and ``make signoff`` run again, which rebuilt the routed
 repair and every later stage. No earlier stage's inputs changed.
 
-Its sign-off passed every check except ``rebuilt`` (the committed views are
-release 1.1's), with all own checks passing. Its die came out 1,961.28 x
+Its sign-off gave ``SIGNOFF FAIL pointer_agc (not signed off): 29 passed;
+failed: rebuilt, record``. The committed views are release 1.1's, and the
+record check compares the figures with release 1.1's ``runs/signoff.csv``,
+which the release run renews. DRC (3,316 s), LVS, antenna, routing, IR, power
+and the goals passed, the power goal of 54.0 mW among them, and every own check
+passed. Sign-off's own clock power, 7.700 mW, equals the own table's. Its die came out 1,961.28 x
 1,236.06 um, because the floorplan still sized the core for 54% of a netlist
 that the clock gates had made smaller. Commits ``4805f87`` and ``9c46601`` hold
 release 1.1's core and north band, and the second candidate (commit
@@ -109,6 +113,10 @@ Skew, own report                          0.441 ns         0.399 ns
 Clock nets                                1,810            1,524
 Clock buffers (and dummy loads)           1,748 (483)      1,456 (8)
 Leaves, sinks each                        1,270, 4.3       1,043, 5.3
+Clock-pin slew, typical (sign-off)        54.5 ps          72.4 ps
+Cell area (sign-off)                      772,506 um2      718,720 um2
+Signal wire length (sign-off)             2,290,877 um     2,278,497 um
+Static IR drop, worst rail                0.098%           0.071%
 ========================================  ===============  ===========================
 
 The worst setup path is the mixer's ``cos_q[23]``, which the tree stage had

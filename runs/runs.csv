@@ -67,6 +67,6 @@ hold_frames,2026-12-22,4bafe81,5_3_route_repair,,,,,,,routed repair of release 1
 clock_power_f,2026-12-22,c611051,5_1_grt,-0.960,-22.680,-0.020,,,,candidate tree on the new netlist (bands and a 160 um leaf span, clk_cfg on the tree builder): 1043 leaves, 131 levels, 151 pads; tree repair setup -0.270 (mixer cos_q, Q side +5 ns); worst clock-pin slew 0.124 ns slow; clock spread 1.768 to 2.139 ns at global route
 hold_frames_joined,2026-12-22,1bc8a0c,5_3_route_repair,,,,,,,routed repair of release 1.1's 5_2_route.odb with the frames cut back and the segments of each jog drawn overlapping by 5 nm: still 257 markers inside held clock nets; stopped after its routing
 clock_power_g,2026-12-22,ce639eb,5_1_grt,-0.910,-22.680,-0.020,,,,clock_power_f's tree with registers that miss setup after the tree's repair clocked late through one sg13g2_buf_2 (6 cos_q registers on 3 leaves): tree repair -0.270 to -0.080; latest sink 2.134 ns estimated
-clock_power_candidate,2026-12-22,a796892,signoff,0.119,0.000,0.065,0,,,make signoff THREADS=8 in a fresh clone of aea92e2, routed repair stopped on ODB-0370 and the folder pulled to a796892 and run again from 5_3: own checks PASS; sign-off checks pass but rebuilt (release 1.1 views); power 44.39 mW, clock network 7.700 mW (own table); insertion 2.178 ns skew 0.399 ns; die 1961.28 x 1236.06 um (core not yet held)
+clock_power_candidate,2026-12-22,a796892,signoff,0.119,0.000,0.065,0,0,718720,make signoff THREADS=8 in a fresh clone of aea92e2, routed repair stopped on ODB-0370 and the folder pulled to a796892 and run again from 5_3: own checks PASS; SIGNOFF FAIL 29 passed, failed rebuilt (release 1.1 views) and record (release 1.1 figures); drc lvs goals pass; power 44.39 mW, clock network 7.700 mW (own table); insertion 2.178 ns skew 0.399 ns; die 1961.28 x 1236.06 um (core not yet held)
 clock_power_candidate2,2026-12-22,9c46601,5_1_grt,,,,,,,make signoff THREADS=8 in a fresh clone with release 1.1's core and north band: outline, core, macro places and all 255 pins equal to release 1.1 after 2_4_pins; tree repair setup +0.040 hold +0.080, no late clocks needed, worst clock-pin slew 0.130 ns slow, spread 1.720 to 2.074 ns; stopped in global route with GRT-0229 (vertical edge usage 65535 at gcell 27 39) when timing repair began in the incremental route
 grt_split,2026-12-22,a18f370+,5_1_grt,,,,,,,clock_power_candidate2's tree stage with repair_design's nets routed in an incremental session of their own: the same GRT-0229 at the same gcell when that session ended; not committed

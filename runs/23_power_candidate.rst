@@ -87,7 +87,13 @@ failed: rebuilt, record``. The committed views are release 1.1's, and the
 record check compares the figures with release 1.1's ``runs/signoff.csv``,
 which the release run renews. DRC (3,316 s), LVS, antenna, routing, IR, power
 and the goals passed, the power goal of 54.0 mW among them, and every own check
-passed. Sign-off's own clock power, 7.700 mW, equals the own table's. Its die came out 1,961.28 x
+passed. Sign-off's own clock power, 7.700 mW, equals the own table's. The ``make``
+that ran this candidate was stopped by mistake together with another run,
+after its own checks had passed and while the sign-off command ran on, so the
+sign-off command finished on its own and ``make power-table`` did not run in
+it. The table above comes from ``flow/power_table.tcl`` of the same commit, run
+by hand on that sign-off folder with the same inputs (``power_table: PASS
+clock network 7.700 mW, limit 15.0 mW``). Its die came out 1,961.28 x
 1,236.06 um, because the floorplan still sized the core for 54% of a netlist
 that the clock gates had made smaller. Commits ``4805f87`` and ``9c46601`` hold
 release 1.1's core and north band, and the second candidate (commit

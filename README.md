@@ -141,7 +141,8 @@ Closed:
   22.484 mW, `runs/22_power.rst`).
 - CI (`.ci/run`) from a fresh clone with an empty HOME: passed on the release
   commit `eb7ef18` in 517 s and on `ca16cf4`, the release record, in 432 s,
-  and on `a796892` of the release 1.2 work.
+  and on `a796892` and `a18f370` of the release 1.2 work (the commits after
+  `a18f370` change only documents and run records).
 
 Open:
 - The clock nets are routed in the same detailed routing pass as the signals,

@@ -164,6 +164,9 @@ Open:
   when timing repair began in the incremental route; routing the repair's
   buffers in a session of their own did not avoid it. A candidate must route
   and its views be committed before the clean `make signoff` of the release.
+- `signoff/pending` lists each miss: the views and the sign-off record are
+  still release 1.1's (checks `rebuilt` and `record`), the flow's stop with
+  `GRT-0229`, and mutants 27 and 90.
 - Mutants 27 and 90 on the FFT transform gate survive the sign-off draw. Both
   only keep the gate open in idle cycles, but their proofs
   (`make mutant-proofs-open`) were not decided within 600 s, so they stand in

@@ -39,8 +39,12 @@ slack_table global_route_before
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 # Size without new buffers here, because buffering during incremental routing strung
-# rebuffer cells again and the removal of those crashed the session
-repair_timing -setup -repair_tns 100 -skip_buffering
+# rebuffer cells again and the removal of those crashed the session. Remove no buffer
+# either: with buffer removal, setup repair stopped the router with GRT-0229, an
+# edge usage of 65535 (its own count run below zero) at gcell (27, 39), in runs
+# clock_power_candidate2 and grt_split; without it the same database routed with no
+# overflow (run grt_no_unbuffer).
+repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin 0.08
 detailed_placement
 

@@ -33,7 +33,8 @@ came out 0.2% small because the floorplan still sized the core from the
 netlist. The flow now holds release 1.1's core and north band. A second candidate of
 commit `9c46601` rebuilt release 1.1's outline, macros and pins exactly, and
 stopped in global route on a router error (`GRT-0229`, an edge usage of
-65535) that is not yet worked round. The first candidate's figures:
+65535), which setup repair without buffer removal avoids (commit `eb6671a`,
+run `grt_no_unbuffer`). The first candidate's figures:
 
 | Figure | Release 1.1 | Candidate `clock_power_candidate` |
 |---|---|---|
@@ -161,12 +162,13 @@ Open:
   is not found.
 - Release 1.2 is not made. The second candidate (commit `9c46601`) stopped in
   global route with `GRT-0229` (a vertical edge usage of 65535 at one gcell)
-  when timing repair began in the incremental route; routing the repair's
-  buffers in a session of their own did not avoid it. A candidate must route
-  and its views be committed before the clean `make signoff` of the release.
+  when timing repair began in the incremental route. With setup repair there
+  removing no buffer (commit `eb6671a`), the same tree stage routed with no
+  overflow (run `grt_no_unbuffer`), and a third candidate of that commit is
+  running. Its views must be committed before the clean `make signoff` of the
+  release.
 - `signoff/pending` lists each miss: the views and the sign-off record are
-  still release 1.1's (checks `rebuilt` and `record`), the flow's stop with
-  `GRT-0229`, and mutants 27 and 90.
+  still release 1.1's (checks `rebuilt` and `record`), and mutants 27 and 90.
 - Mutants 27 and 90 on the FFT transform gate survive the sign-off draw. Both
   only keep the gate open in idle cycles, but their proofs
   (`make mutant-proofs-open`) were not decided within 600 s, so they stand in

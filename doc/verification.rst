@@ -355,11 +355,8 @@ that RTL caught 28 of 30 mutants and 18 of 20 control mutants, with survivors
 the draw now numbers differently. Survivors 27 and 90 only keep the transform
 clock running in idle cycles. With the new gates forced open, none of the
 twelve runs saw a gated register change in a cycle in which its gate was
-closed, so neither changes a port in the runs. Their proofs
-(``make mutant-proofs-open``, an ``agc_fft`` miter with the frame read data as
-free inputs) were not decided by ``abc pdr`` within 600 s, so they stand in
-``signoff/pending`` as misses of the bench and are not part of
-``make mutant-proofs``.
+closed, so neither changes a port in the runs. Both are proved below and are
+part of ``make mutant-proofs``.
 
 ========  ====================================  =================================  ===============================
 Survivor  Place                                 Mutation                           Verdict
@@ -371,10 +368,10 @@ Survivor  Place                                 Mutation                        
 100       ``rtl/agc_blocker_search.sv`` line    ``start`` stuck at 1 in            changes no port, proved by
           39, ``u_decision.u_search``           ``start | searching``              ``make mutant-proofs``
           ``.u_search_gate.enable``
-27        ``rtl/agc_clock_gate.sv`` line 10,    ``enable`` stuck at 1              proof not decided, pending
-          ``u_fft.u_transform_gate``
-90        ``rtl/agc_fft.sv`` line 102,          ``settle_count != 4'd0``           proof not decided, pending
-          ``u_fft.settle_count``                inverted
+27        ``rtl/agc_clock_gate.sv`` line 10,    ``enable`` stuck at 1              changes no port, proved by
+          ``u_fft.u_transform_gate``                                               ``make mutant-proofs``
+90        ``rtl/agc_fft.sv`` line 102,          ``settle_count != 4'd0``           changes no port, proved by
+          ``u_fft.settle_count``                inverted                           ``make mutant-proofs``
 ========  ====================================  =================================  ===============================
 
 Survivor 94
@@ -428,10 +425,30 @@ Survivor 100
    shared by both sides, which is sound because both give the memory the same
    reads and writes.
 
+Survivors 27 and 90
+   Mutant 90 never counts ``settle_count`` down from its reset value, so the
+   transform gate stays open in every cycle, as mutant 27 holds it. The
+   original closes the gate only 10 edges after the last butterfly issue, or
+   15 after a reset or a memory test, and no transform register lies deeper
+   than that. Each register therefore already holds the value that the
+   mutant's extra edges load. The proof runs on a miter of ``agc_fft``,
+   original against mutant, with the frame read data as free inputs held
+   between reads, as for 100. Every output must be equal in every step, except
+   ``frame_a_din``, which is compared with a write, and ``bin_power``, which is
+   compared with ``bin_valid``, because the memories and the averager take
+   them only then. It is a k-induction at depth 2, made 1-inductive by
+   invariants on the transform's control, the edges since the last issue, the
+   bin count, and the equality of both copies' pipelines. The products and
+   what follows them are compared only after edges that clocked both copies,
+   which keeps the solver from proving that a multiplier's output stays put.
+   The prove task restarts yices for each query (``--noincr``), because the
+   incremental solver expands the multipliers of both copies before it uses
+   their equal inputs and then runs past the time-out.
+
 Mutant proofs
 -------------
 
-You run the proofs of survivors 28 and 100 with::
+You run the proofs of survivors 27, 28, 90 and 100 with::
 
     make mutant-proofs
 
@@ -441,14 +458,17 @@ copies the files of ``rtl/`` that the mutant touches into
 ``build/formal/copies/`` and makes the change there under a new module name.
 It refuses a line that no longer holds the text it expects, so an edit of the
 RTL cannot move the mutation unnoticed. SymbiYosys then runs one task of
-``tests/formal/mutant_28.sby`` or ``mutant_100.sby`` on the miter in
-``tests/formal/`` (``miter_28.sv``, ``miter_100.sv``). Each mutant has three
-tasks:
+``tests/formal/mutant_28.sby``, ``mutant_100.sby``, ``mutant_27.sby`` or
+``mutant_90.sby`` on the miter in ``tests/formal/`` (``miter_28.sv``,
+``miter_100.sv``, and ``miter_27.sv`` for both FFT mutants). Each mutant has
+three tasks:
 
 * ``prove`` proves the miter and must pass.
 * ``broken`` checks a copy with a second change that does reach the ports, and
-  must fail. For 28 the hold term of ``ack_level`` is lost as well, and for 100
-  the threshold compare takes ``>=`` for ``>``.
+  must fail. For 28 the hold term of ``ack_level`` is lost as well, for 100
+  the threshold compare takes ``>=`` for ``>``, for 27 the transform owns the
+  other frame buffer, and for 90 a frame that ends during a transform starts
+  it again.
 * ``cover`` must reach a step in which the mutant's own state differs from the
   original, so the proof is not vacuous.
 
@@ -461,16 +481,23 @@ target on this RTL gave these results, one task at a time:
 ========  =======  ======================  ==================================  =======
 Mutant    Task     Engine and depth        Status                              Seconds
 ========  =======  ======================  ==================================  =======
-28        prove    ``abc pdr``             PASS                                42.1
-28        broken   ``smtbmc yices``, 40    FAIL, ``reg_rdata`` in step 23      40.5
-28        cover    ``smtbmc yices``, 40    PASS, stages apart in step 12       2.3
-100       prove    ``smtbmc yices``, 6     PASS by k-induction                 6.1
-100       broken   ``smtbmc yices``, 40    FAIL, notch list in step 19         9.0
-100       cover    ``smtbmc yices``, 40    PASS, addresses apart in step 1     3.3
+28        prove    ``abc pdr``             PASS                                56.7
+28        broken   ``smtbmc yices``, 40    FAIL, ``reg_rdata`` in step 23      63.1
+28        cover    ``smtbmc yices``, 40    PASS, stages apart in step 12       5.0
+100       prove    ``smtbmc yices``, 6     PASS by k-induction                 9.4
+100       broken   ``smtbmc yices``, 40    FAIL, notch list in step 19         13.6
+100       cover    ``smtbmc yices``, 40    PASS, addresses apart in step 1     4.5
+27        prove    ``smtbmc yices``, 2     PASS by k-induction                 147.8
+27        broken   ``smtbmc yices``, 40    FAIL, ``frame_a_write`` in step 5   7.4
+27        cover    ``smtbmc yices``, 40    PASS, in steps 19 and 33            18.0
+90        prove    ``smtbmc yices``, 2     PASS by k-induction                 155.5
+90        broken   ``smtbmc yices``, 40    FAIL, ``busy`` in step 7            8.6
+90        cover    ``smtbmc yices``, 40    PASS, in steps 19 and 33            16.4
 ========  =======  ======================  ==================================  =======
 
-The whole target took 105 s. These runs show that it fails. They were made
-once, the last three on a copy of the repository, and are not kept.
+The whole target took 511 s, while a layout run shared the machine. The runs
+below show that it fails. They were made once, the last four on a copy of the
+repository, and are not kept.
 
 =================================================  ======  ==========================================
 Run                                                Result  Report
@@ -478,6 +505,8 @@ Run                                                Result  Report
 ``FORMAL_TIMEOUT=5``                               fail    28 ``prove`` ``TIMEOUT`` after 5.0 s
 ``sby`` not on the ``PATH``                        fail    100 ``cover`` ``NONE``
 100 ``prove`` without its invariants               fail    ``UNKNOWN`` after 1.6 s, the induction
+                                                           step fails
+27 ``prove`` on the copy of 27 ``broken``          fail    ``UNKNOWN`` after 114 s, the induction
                                                            step fails
 100 ``broken`` without its second change           fail    ``TIMEOUT`` after 600 s, no ``FAIL``
 line 39 of ``rtl/agc_blocker_search.sv`` edited    fail    no mutant copy, line 39 holds

@@ -5,11 +5,8 @@ FORMAL_TIMEOUT ?= 600
 
 # Each run is mutant:task:expected status. A broken task proves a copy that carries a second
 # change, which the miter must catch, so it must fail.
-FORMAL_RUNS := 28:prove:PASS 28:broken:FAIL 28:cover:PASS 100:prove:PASS 100:broken:FAIL 100:cover:PASS
-
-# Proofs of the transform gate's survivors 27 and 90, which abc pdr has not decided within
-# the time-out. They stand in signoff/pending, and make mutant-proofs-open runs them.
-FORMAL_OPEN_RUNS := 27:prove:PASS 27:broken:FAIL 27:cover:PASS 90:prove:PASS 90:broken:FAIL 90:cover:PASS
+FORMAL_RUNS := 28:prove:PASS 28:broken:FAIL 28:cover:PASS 100:prove:PASS 100:broken:FAIL 100:cover:PASS \
+	27:prove:PASS 27:broken:FAIL 27:cover:PASS 90:prove:PASS 90:broken:FAIL 90:cover:PASS
 
 # Run every proof in turn and print its status and wall time. A status other than the expected
 # one, a missing status file and a time-out all fail the target.
@@ -44,7 +41,4 @@ mutant-proofs:
 		$$(echo "$$(date +%s.%N) - $$total_start" | bc); \
 	test $$failed -eq 0
 
-.PHONY: mutant-proofs mutant-proofs-open
-
-mutant-proofs-open:
-	@$(MAKE) --no-print-directory mutant-proofs FORMAL_RUNS="$(FORMAL_OPEN_RUNS)"
+.PHONY: mutant-proofs

@@ -168,11 +168,11 @@ Open:
   running. Its views must be committed before the clean `make signoff` of the
   release.
 - `signoff/pending` lists each miss: the views and the sign-off record are
-  still release 1.1's (checks `rebuilt` and `record`), and mutants 27 and 90.
+  still release 1.1's (checks `rebuilt` and `record`).
 - Mutants 27 and 90 on the FFT transform gate survive the sign-off draw. Both
-  only keep the gate open in idle cycles, but their proofs
-  (`make mutant-proofs-open`) were not decided within 600 s, so they stand in
-  `signoff/pending`.
+  only keep the gate open in idle cycles, and `make mutant-proofs` now proves
+  that neither changes a port (k-induction, `doc/verification.rst`, Survivors
+  27 and 90).
 - The late clock of the mixer's `cos_q` registers (commit `c4923e1`) was judged
   at the tree stage and global route only, and was not part of the review of
   the new tree (`doc/design_review.rst`, DR20 to DR28).
@@ -201,8 +201,7 @@ the project's sign-off tool. `.ci/run` installs what is missing.
 | `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through global placement with its checks, and the early sign-off |
 | `make bench` | every testbench run in Verilator |
 | `make xcheck` | the four-state reset check in Icarus (`make xcheck-fault` shows it failing) |
-| `make mutant-proofs` | the equivalence proofs of surviving mutants 28 and 100, and the broken variants that must fail |
-| `make mutant-proofs-open` | the proofs of mutants 27 and 90 on the FFT transform gate, not yet decided |
+| `make mutant-proofs` | the equivalence proofs of surviving mutants 27, 28, 90 and 100, and the broken variants that must fail |
 | `make power-table` | the own power table (by group, clock class, gate, unit and macro) of the sign-off run in `build/signoff/pointer_agc`, and the clock network against 15.0 mW |
 | `make model`, `make cases` | sine tables and their SFDR check; the testbench cases |
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement |

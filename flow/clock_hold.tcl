@@ -323,3 +323,117 @@ proc repair_signal_antennas {} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
     release_clock_nets
 }
+
+# Move the cells that the legalizer just placed off the held clock wiring. A signal pin
+# under a clock net's Metal2 gets an access point from pin access, which runs with the
+# clock nets regular, that the held clock shape then blocks, and the router leaves a short
+# (run clock_power_candidate3: a new cell under a gate's subtree wire on Metal2). Each
+# round puts a placement blockage over the clock boxes that come within the margin of
+# such a pin and legalizes again. Call it while every other cell is locked.
+proc clear_clock_metal {stage {margin 0.3} {rounds 3}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {round($margin * $dbu)}]
+    set bin [expr {10 * $dbu}]
+    set metal2 [[ord::get_db_tech] findLayer Metal2]
+
+    # Bin the clock wires' Metal2 boxes
+    set clock_boxes [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+        set itr [odb::new_dbWirePathItr]
+        set path [odb::new_dbWirePath]
+        set path_shape [odb::new_dbWirePathShape]
+        odb::dbWirePathItr_begin $itr [$net getWire]
+        while {[odb::dbWirePathItr_getNextPath $itr $path]} {
+            while {[odb::dbWirePathItr_getNextShape $itr $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                set boxes {}
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    lassign [$shape getViaXY] x y
+                    foreach box [$via getBoxes] {
+                        if {[$box getTechLayer] ne $metal2} continue
+                        lappend boxes [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                            [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+                    }
+                } elseif {[$shape getTechLayer] eq $metal2} {
+                    lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                }
+                foreach box $boxes {
+                    lassign $box x0 y0 x1 y1
+                    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+                        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                            dict lappend clock_boxes "$bx,$by" $box
+                        }
+                    }
+                }
+            }
+        }
+        odb::delete_dbWirePathItr $itr
+        odb::delete_dbWirePath $path
+        odb::delete_dbWirePathShape $path_shape
+    }
+
+    set blockages {}
+    set moved [dict create]
+    for {set round 0} {$round <= $rounds} {incr round} {
+        # Find the unlocked cells with a signal pin near a clock box
+        set conflicts {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isFiller]} continue
+            set found {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                set pin [$iterm getBBox]
+                set px0 [expr {[$pin xMin] - $margin}]
+                set py0 [expr {[$pin yMin] - $margin}]
+                set px1 [expr {[$pin xMax] + $margin}]
+                set py1 [expr {[$pin yMax] + $margin}]
+                for {set bx [expr {$px0 / $bin}]} {$bx <= $px1 / $bin} {incr bx} {
+                    for {set by [expr {$py0 / $bin}]} {$by <= $py1 / $bin} {incr by} {
+                        if {![dict exists $clock_boxes "$bx,$by"]} continue
+                        foreach box [dict get $clock_boxes "$bx,$by"] {
+                            lassign $box x0 y0 x1 y1
+                            if {$x0 < $px1 && $x1 > $px0 && $y0 < $py1 && $y1 > $py0} {
+                                lappend found $box
+                            }
+                        }
+                    }
+                }
+            }
+            if {[llength $found] > 0} {
+                lappend conflicts $inst [lsort -unique $found]
+            }
+        }
+        if {[llength $conflicts] == 0 || $round == $rounds} break
+
+        # Block the clock boxes near each such cell and legalize again
+        foreach {inst found} $conflicts {
+            dict set moved [$inst getName] 1
+            set cell [$inst getBBox]
+            foreach box $found {
+                lassign $box x0 y0 x1 y1
+                set x0 [expr {max($x0 - $margin, [$cell xMin] - $bin)}]
+                set y0 [expr {max($y0 - $margin, [$cell yMin] - $bin)}]
+                set x1 [expr {min($x1 + $margin, [$cell xMax] + $bin)}]
+                set y1 [expr {min($y1 + $margin, [$cell yMax] + $bin)}]
+                lappend blockages [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+            }
+        }
+        detailed_placement
+    }
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+    set left [expr {[llength $conflicts] / 2}]
+    puts "clock_hold: $stage: [dict size $moved] placed cells moved off clock wires on Metal2 in $round rounds, $left left near one"
+    foreach {inst found} [lrange $conflicts 0 19] {
+        puts "clock_hold: $stage:   [$inst getName] [[$inst getMaster] getName] at [$inst getLocation]"
+    }
+    return $left
+}

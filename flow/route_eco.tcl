@@ -117,6 +117,7 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+clear_clock_metal route_eco
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

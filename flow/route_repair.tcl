@@ -83,6 +83,7 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+clear_clock_metal route_repair
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

@@ -302,7 +302,12 @@ so each rule net's Metal4 and Metal5 shapes get a frame of routing
 obstructions whose outer edge lies 0.21 um out, drawn as 0.2 um strips because
 a wider box would take the wide-metal spacing. Pin access runs with the clock nets still regular, so
 that the cells added by repair get access points, and the router then runs
-without its own pin access. The routed repair and the ECO stage stop if repair
+without its own pin access. Such an access point can lie under a clock wire on
+Metal2, which the held shape then blocks, so the router leaves a short. After
+legalizing the cells that repair added or resized, both stages therefore put a
+placement blockage over every clock box on Metal2 that comes within 0.3 um of
+one of their signal pins and legalize them again, up to three rounds. The
+routed repair and the ECO stage stop if repair
 changes a clock net's pins, and the ECO stage stops on an open clock net,
 whether its extracted network falls apart or it has no wire at all. The clock
 nets' antenna diodes are placed in the detailed routing stage, in up to three

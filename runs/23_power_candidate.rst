@@ -148,5 +148,72 @@ Its global route stopped in the incremental route after repair with
 underflow of the router's own count, not a demand of the design. Routing the
 24 buffers of ``repair_design`` in an incremental session of their own (trial
 ``grt_split``) stopped the same way at the same gcell when that session ended,
-so that change was not kept. The stop is not yet worked round, and release 1.2
-needs a candidate that routes before its views can be committed.
+so that change was not kept.
+
+Global route without buffer removal
+-----------------------------------
+
+The same tree stage was routed again in a session of its own. With
+``repair_timing -verbose`` it stopped the same way after 420 setup moves, of
+which a few removed buffers (trial ``grt_diag``). A usage count that runs below
+zero is the router's own bookkeeping when a net is ripped up, and removing a
+buffer deletes one net and reroutes the merged one. With setup repair in the
+incremental route run with ``-skip_buffer_removal`` (commit ``eb6671a``), the
+same database routed with no overflow (run ``grt_no_unbuffer``):
+
+.. code-block:: text
+
+   [INFO RSZ-0100] Repair move sequence: SizeUpMove SwapPinsMove CloneMove
+   global_route: 430 clock nets between drivers on the double width and spacing rule
+   Total          1320308        326188           24.71%             0 /  0 /  0
+   global_route: slow   setup    -0.740    -21.070        65
+   global_route: fast   hold     -0.030     -0.030         1
+
+The global-route slack stays that of the other candidates (-0.76 ns in
+``clock_power_e``), and the routed repair, on extracted wires, repairs the
+rest.
+
+Third candidate
+---------------
+
+Run ``clock_power_candidate3`` is ``make gds views THREADS=14`` in a fresh
+clone of commit ``eb6671a``. Its stages up to global route gave the same
+figures as the second candidate and ``grt_no_unbuffer``. The routed repair
+then stopped on the router's result:
+
+.. code-block:: text
+
+   clock_hold: 236 markers, 233 of them between the shapes of one held clock net alone
+   route_repair: 3 violations left by the router
+   Error: route_repair.tcl, 146 route_repair: 3 routing violations left
+
+The three were two shorts and a spacing fault on Metal2 near (1771.6, 454.3) um
+between ``net16677``, a reset branch of the fast-attack window, and
+``clk_sub_u_wideband_u_window_gate_gclk_0_2_net``, a subtree net of the new
+window gate, where a vertical clock wire runs on Metal2 from 451.4 to 455.8 um.
+Repair had resized or moved a cell of ``net16677`` beside that wire. Pin access
+runs with the clock nets regular, so it gave the cell an access point under the
+clock wire, which the held clock shape then blocked. Commit ``d1d3d33`` moves
+every cell that repair added or resized off the clock wiring on Metal2 before
+the held routing (``clear_clock_metal`` in ``flow/clock_hold.tcl``): a placement
+blockage over each clock box within 0.3 um of such a cell's signal pin, and a
+second legalization of those cells. The same folder was pulled to that commit
+and ``make`` rebuilt the routed repair and every later stage:
+
+.. code-block:: text
+
+   clock_hold: route_repair: 3 placed cells moved off clock wires on Metal2 in 1 rounds, 0 left near one
+   clock_hold: 233 markers, 233 of them between the shapes of one held clock net alone
+   route_repair: 0 violations left by the router
+   clock_hold: route_eco: 1 placed cells moved off clock wires on Metal2 in 1 rounds, 0 left near one
+   route_eco: 0 violations left by the router
+   final: slow   setup     0.130      0.000         0
+   final: fast   hold      0.050      0.000         0
+   check_views: PASS
+
+The detailed routing took 2,583 s at 14 threads, the routed repair 1,820 s and
+the ECO stage 1,305 s. Its views were committed (commit ``065401c``), and the
+release run of that commit is ``release_1_2``. The sign-off command was not run
+on this candidate's full layout. The layout picture is
+``runs/routed_candidate3_1_2.png``.
+

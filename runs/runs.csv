@@ -72,3 +72,4 @@ clock_power_candidate2,2026-12-22,9c46601,5_1_grt,,,,,,,make signoff THREADS=8 i
 grt_split,2026-12-22,a18f370+,5_1_grt,,,,,,,clock_power_candidate2's tree stage with repair_design's nets routed in an incremental session of their own: the same GRT-0229 at the same gcell when that session ended; not committed
 grt_no_unbuffer,2026-12-22,1cb3316+,5_1_grt,-0.740,-21.070,-0.030,0,,,"clock_power_candidate2's tree stage (9c46601) with setup repair in the incremental route run without buffer removal (-skip_buffer_removal): no GRT-0229, 0 overflow, 430 rule nets, 402 resized and 25 hold buffers; slack with global-route parasitics, slow setup -0.740 (65 endpoints), fast hold -0.030; the same database with buffer removal and -verbose stopped with GRT-0229 at gcell 27 39 after 420 setup moves (trial grt_diag)"
 clock_power_candidate3,2026-12-22,eb6671a,5_3_route_repair,-0.610,,0.000,0,3,,"make gds views THREADS=14 in a fresh clone: tree repair setup +0.040 hold +0.080 and global route (0 overflow, slow setup -0.740) as in grt_no_unbuffer; detailed routing 2583 s; slack before the routed repair (extracted) slow setup -0.610 fast hold 0.000; the routed repair stopped with 3 router violations (2 shorts and 1 spacing fault) between net16677 and clk_sub_u_wideband_u_window_gate_gclk_0_2_net on Metal2 near (1771.6, 454.3) um, beside 233 markers inside held clock nets; the folder was pulled to d1d3d33 and run again from 5_3"
+clock_power_candidate3b,2026-12-22,d1d3d33,6_final,0.130,0.000,0.050,0,0,,"clock_power_candidate3's folder pulled to d1d3d33 and rebuilt from the routed repair: 3 cells moved off clock Metal2 in the routed repair and 1 in the ECO stage, 0 router violations in both (233 markers inside held clock nets), final slow setup +0.130 fast hold +0.050, view check PASS; its views committed in 065401c"

@@ -25,16 +25,15 @@ among the own checks. Release 1.0 (commit `906b71a`, run `release_1_0`,
 
 **Release 1.2, in progress:** clock and register power recovery at the same
 clock, outline and limits (`runs/22_power.rst`, `runs/23_power_candidate.rst`).
-It is not yet released. The candidate run `clock_power_candidate` (a fresh
-clone of commit `a796892`, `make signoff THREADS=8`, its routed repair
-restarted once in its own folder) met every sign-off figure that it measured
-except the hand-off views, which are those of release 1.1, and its die, which
-came out 0.2% small because the floorplan still sized the core from the
-netlist. The flow now holds release 1.1's core and north band. A second candidate of
-commit `9c46601` rebuilt release 1.1's outline, macros and pins exactly, and
-stopped in global route on a router error (`GRT-0229`, an edge usage of
-65535), which setup repair without buffer removal avoids (commit `eb6671a`,
-run `grt_no_unbuffer`). The first candidate's figures:
+It is not yet released. Its candidate commit is `065401c`, whose views come
+from the third candidate (run `clock_power_candidate3b`, commit `d1d3d33` and
+its views): that run routed clean with a final slow setup of +0.130 ns and
+fast hold of +0.050 ns, and its view check passed. The clean `make signoff
+THREADS=14 SIGNOFF_ARGS=--record` of commit `065401c` in a fresh clone with an
+empty `build/` (run `release_1_2`) is running; the figures below stay those
+of release 1.1 until it has passed. CI passed on `89ee0c7` (the commits after
+it change only views, the pending list, documents and run records). The first
+candidate's figures, from a die 0.2% small:
 
 | Figure | Release 1.1 | Candidate `clock_power_candidate` |
 |---|---|---|
@@ -160,19 +159,16 @@ Open:
   the obstruction frames back from the net's own shapes nor drawing the jog's
   segments overlapping removed any (`runs/23_power_candidate.rst`); the cause
   is not found.
-- Release 1.2 is not made. The second candidate (commit `9c46601`) stopped in
-  global route with `GRT-0229` (a vertical edge usage of 65535 at one gcell)
-  when timing repair began in the incremental route. With setup repair there
-  removing no buffer (commit `eb6671a`), the same tree stage routed with no
-  overflow (run `grt_no_unbuffer`), and a third candidate of that commit is
-  running. Its views must be committed before the clean `make signoff` of the
-  release.
-- `signoff/pending` lists each miss: the views and the sign-off record are
-  still release 1.1's (checks `rebuilt` and `record`).
-- Mutants 27 and 90 on the FFT transform gate survive the sign-off draw. Both
-  only keep the gate open in idle cycles, and `make mutant-proofs` now proves
-  that neither changes a port (k-induction, `doc/verification.rst`, Survivors
-  27 and 90).
+- Release 1.2 is not made. Its clean run of commit `065401c` (run
+  `release_1_2`) is running. `GRT-0229` in the incremental global route (the
+  second candidate) is worked round by setup repair there without buffer
+  removal (commit `eb6671a`, run `grt_no_unbuffer`), and the three router
+  violations of the third candidate's first routed repair, a signal pin of a
+  newly placed cell under a held clock wire on Metal2, by moving such cells
+  off the clock wiring before routing (commit `d1d3d33`,
+  `doc/floorplan.rst`).
+- `signoff/pending` is empty at `065401c`; until the release run renews them,
+  the committed sign-off record is release 1.1's.
 - The late clock of the mixer's `cos_q` registers (commit `c4923e1`) was judged
   at the tree stage and global route only, and was not part of the review of
   the new tree (`doc/design_review.rst`, DR20 to DR28).
@@ -185,8 +181,9 @@ Open:
   checks the database for such nets, and `make clock-wiring` finds a clock net
   without a wire in every stage; a signal net that lost its whole wire after
   the ECO stage would be left to sign-off's own checks.
-- Mutant survivors 28 and 100 (101 in the draw on the release 1.2 RTL) remain.
-  Each is proved to change no port by `make mutant-proofs`, which
+- Mutant survivors 27, 28, 90 and 100 (101 in the draw on the release 1.2
+  RTL) remain in the locked testbench. Each is proved to change no port by
+  `make mutant-proofs` (`doc/verification.rst`, Survivors), which
   `make signoff` runs and CI does not.
 
 ## Using the repository

@@ -12,37 +12,18 @@ SRAM macros.
 
 ![Routed pointer_agc of release 1.1, 1,962 x 1,240 um](runs/routed_1_1.png)
 
-**Sign-off status:** release 1.1 is signed off. One `make signoff` in a fresh
-clone of commit `eb7ef18` with an empty `build/` gave `SIGNOFF PASS pointer_agc: 30 passed` with every
-own check passing (run `release_1_1`, `runs/21_release_1_1.rst`), and the
-release bars (`signoff run --release`) on the same build gave
-`SIGNOFF PASS pointer_agc: 31 passed`. Every figure in the table below is from that release, with release
-1.0's beside it where it moved. Release 1.1 holds the clock nets fixed from
-detailed routing on, adds the shift-mode timing models, a two-sided view check,
-freeze coverage to the registers behind the clock gates, and the mutant proofs
-among the own checks. Release 1.0 (commit `906b71a`, run `release_1_0`,
-`runs/17_release.rst`) stays buildable and recorded.
-
-**Release 1.2, in progress:** clock and register power recovery at the same
-clock, outline and limits (`runs/22_power.rst`, `runs/23_power_candidate.rst`).
-It is not yet released. Its candidate commit is `065401c`, whose views come
-from the third candidate (run `clock_power_candidate3b`, commit `d1d3d33` and
-its views): that run routed clean with a final slow setup of +0.130 ns and
-fast hold of +0.050 ns, and its view check passed. The clean `make signoff
-THREADS=14 SIGNOFF_ARGS=--record` of commit `065401c` in a fresh clone with an
-empty `build/` (run `release_1_2`) is running; the figures below stay those
-of release 1.1 until it has passed. CI passed on `89ee0c7` (the commits after
-it change only views, the pending list, documents and run records). The first
-candidate's figures, from a die 0.2% small:
-
-| Figure | Release 1.1 | Candidate `clock_power_candidate` |
-|---|---|---|
-| Workload power, typical (sign-off `power`) | 60.6 mW | 44.4 mW (target 54.0) |
-| Clock network (own power table, `make power-table`) | 22.5 mW | 7.7 mW (target 15.0) |
-| Setup, worst of both modes and all corners | +0.298 ns | +0.119 ns (mixer `cos_q`) |
-| Hold, fast corner | +0.069 ns | +0.065 ns |
-| `clk_smp` insertion and skew, own report | 2.214 and 0.441 ns | 2.178 and 0.399 ns |
-| Die | 1,962.24 x 1,239.84 um | 1,961.28 x 1,236.06 um (held again from `4805f87`) |
+**Sign-off status:** release 1.2 is signed off. One `make signoff
+THREADS=14 SIGNOFF_ARGS=--record` in a fresh clone of commit `065401c` with an
+empty `build/` gave `SIGNOFF PASS pointer_agc: 30 passed` with every own check
+passing (run `release_1_2`, `runs/24_release_1_2.rst`), and the release bars
+(`signoff run --release`) on the same build gave `SIGNOFF PASS pointer_agc: 31
+passed`. Release 1.2 recovers clock and register power at release 1.1's clock,
+outline and limits: workload power 44.4 mW against the goal of 54.0 mW (60.6 mW
+in release 1.1), the clock network 7.6 mW against 15.0 mW (22.5 mW). Release
+1.1 (commit `eb7ef18`, run `release_1_1`, `runs/21_release_1_1.rst`) and
+release 1.0 (commit `906b71a`, run `release_1_0`, `runs/17_release.rst`) stay
+buildable and recorded. The table below still gives release 1.1's figures
+until it is brought to release 1.2's.
 
 ## Targets and results
 

@@ -302,7 +302,18 @@ so each rule net's Metal4 and Metal5 shapes get a frame of routing
 obstructions whose outer edge lies 0.21 um out, drawn as 0.2 um strips because
 a wider box would take the wide-metal spacing. Pin access runs with the clock nets still regular, so
 that the cells added by repair get access points, and the router then runs
-without its own pin access. Such an access point can lie under a clock wire on
+without its own pin access, in a session of its own (``flow/held_route.tcl``):
+its first router command there reads the design with the held nets as special
+nets, whose shapes it takes as fixed. In the session where pin access ran, the
+router only updates the design it read then, which leaves each clock net a
+regular net with its former rule; the held shapes then became route shapes of
+that net, the router marked the spacing between two of them across every jog
+(233 markers in each held routing of run ``release_1_2``, 257 in
+``release_1_1``) and its passes had to be capped at 8 (``runs/24_release_1_2.rst``,
+Markers inside held clock nets). In a session of its own it leaves no such
+marker and runs to zero violations without a cap (run ``held_sessions_candidate``,
+``runs/25_held_sessions.rst``). Each round of antenna diodes is another pair of
+sessions: one that repairs, fills and runs pin access, and one that routes. Such an access point can lie under a clock wire on
 Metal2, which the held shape then blocks, so the router leaves a short. After
 legalizing the cells that repair added or resized, both stages therefore put a
 placement blockage over every clock box on Metal2 that comes within 0.3 um of

@@ -116,7 +116,7 @@ proc hold_wire_shapes {swire wire grow} {
     # the gap, and each of the 257 markers of every held routing in release 1.1 lay across
     # such a gap. Each such pair is drawn overlapping by 5 nm. The markers stayed, as they
     # did with the frames cut back from the net's own shapes (runs hold_frames and
-    # hold_frames_joined), so the router's passes stay capped.
+    # hold_frames_joined): their cause was the session (route_held_sessions).
     set boxes [join_close_boxes $boxes]
 
     # Segments and patches as drawn, and on the rule layers a frame of routing obstructions
@@ -263,9 +263,8 @@ proc keep_clock_sinks {} {
 }
 
 # Count the markers of a router report that involve any net other than a held clock net.
-# The router also marks spacing between the special boxes of one held clock net, where
-# the wire itself was clean when it was routed. It cannot repair those, and they are
-# counted apart.
+# Markers between the special boxes of one held clock net, which the router cannot
+# repair, are counted apart; routing in a session of its own leaves none.
 proc held_route_violations {drc_report} {
     set in [open $drc_report]
     set text [read $in]
@@ -293,19 +292,66 @@ proc held_route_violations {drc_report} {
         error "clock_hold: $drc_report has markers without a source line"
     }
     puts "clock_hold: $markers markers, $held_only of them between the shapes of one held clock net alone"
+    set ::held_only_markers $held_only
     return [expr {$markers - $held_only}]
 }
 
-# Route the nets that need it around the held clock nets. Pin access runs first, with the
-# clock nets regular, so that new cells get access points that suit the clock pins. The
-# router never clears the markers inside a held clock net, so its passes are capped.
-proc route_with_clocks_held {drc_report} {
+# Route the nets that need it around the held clock nets, and protect the gates that the
+# routes leave over the antenna ratio for up to ROUNDS rounds, because a rerouted net can
+# break the rule once more. Pin access runs here, with the clock nets regular, so that new
+# cells get access points that suit the clock pins. Each routing then runs in a session of
+# its own (flow/held_route.tcl), whose first router command reads the design with the
+# clock nets special, so that their shapes are fixed. In the session where pin access ran,
+# the router only updates the design that it read then (io::Parser::updateDesign), which
+# keeps each clock net a regular net with its old rule: the held shapes became route
+# shapes of that net, the router marked the spacing between two of them across every jog
+# (233 to 257 markers in each held routing) and wrote a wire on every held net
+# (runs/24_release_1_2.rst, Markers inside held clock nets). This session's database is
+# stale afterwards: the stage's result is the last session's OUTPUT.
+proc route_held_sessions {stage drc_report antenna_report rounds output} {
+    set dir $::env(FLOW_DIR)
     pin_access
-    hold_clock_nets
-    set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-    detailed_route -no_pin_access -droute_end_iter 8 -output_drc $drc_report -verbose 1
-    release_clock_nets
-    set ::held_route_violations [held_route_violations $drc_report]
+    set input $dir/${stage}_held_in.odb
+    write_db $input
+    set routed $dir/${stage}_held_routed.odb
+    set round 0
+    while 1 {
+        held_session route $input $routed $drc_report $antenna_report
+        set result [held_result $routed]
+        if {[dict get $result signal_antennas] == 0 || $round >= $rounds} break
+        incr round
+        held_session antennas $routed $input
+    }
+    file rename -force $routed $output
+    file delete $input $routed.result
+    puts "clock_hold: $stage: [dict get $result violations] router violations, [dict get $result held_only] markers inside held clock nets, [dict get $result antenna_nets] nets over the antenna ratio after $round rounds of diodes"
+    return $result
+}
+
+proc held_session {step input output {drc_report ""} {antenna_report ""}} {
+    set ::env(HELD_STEP) $step
+    set ::env(HELD_INPUT) $input
+    set ::env(HELD_OUTPUT) $output
+    set ::env(HELD_DRC) $drc_report
+    set ::env(HELD_ANTENNA_REPORT) $antenna_report
+    file delete $output.result
+    exec openroad -no_init -exit -threads $::env(THREADS) $::env(FLOW_SRC)/held_route.tcl >@ stdout 2>@ stderr
+}
+
+# The figures that a routing session wrote beside its database, which it writes last
+proc held_result {routed} {
+    if {![file exists $routed.result]} {
+        error "clock_hold: the routing session wrote no result beside $routed"
+    }
+    set in [open $routed.result]
+    set result [string trim [read $in]]
+    close $in
+    foreach key {violations held_only signal_antennas antenna_nets} {
+        if {![dict exists $result $key] || ![string is integer -strict [dict get $result $key]]} {
+            error "clock_hold: no $key in the result of $routed: $result"
+        }
+    }
+    return $result
 }
 
 # Signal nets over the antenna ratio, and their repair. The clock nets are held meanwhile,

@@ -151,29 +151,15 @@ if {[llength $clock_changed] > 0} {
     error "route_eco: buffering changed clock nets: [lrange $clock_changed 0 19]"
 }
 
-# Fill, route, and protect gates over the antenna ratio for up to two rounds
-proc fill {} {
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-}
-fill
-route_with_clocks_held $report_dir/5_4_route_drc.rpt
-set round 0
-while {[signal_antennas] > 0 && $round < 2} {
-    remove_fillers
-    repair_signal_antennas
-    check_placement
-    fill
-    route_with_clocks_held $report_dir/5_4_route_drc.rpt
-    incr round
-}
-
-set violations $::held_route_violations
+# Fill, route with the clock nets held in sessions of their own, and protect gates over
+# the antenna ratio for up to two rounds
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+set result [route_held_sessions route_eco $report_dir/5_4_route_drc.rpt $report_dir/5_4_route_antenna.rpt 2 \
+                $::env(FLOW_DIR)/5_4_route_eco.odb]
+set violations [dict get $result violations]
 puts "route_eco: $violations violations left by the router"
-set antenna_nets [check_antennas -report_file $report_dir/5_4_route_antenna.rpt]
-puts "route_eco: $antenna_nets nets over the antenna ratio"
-check_placement
-write_db $::env(FLOW_DIR)/5_4_route_eco.odb
+puts "route_eco: [dict get $result antenna_nets] nets over the antenna ratio"
 if {$violations > 0} {
     error "route_eco: $violations routing violations left"
 }

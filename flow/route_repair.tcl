@@ -113,35 +113,18 @@ if {[llength $clock_changed] > 0} {
     error "route_repair: repair changed clock nets: [lrange $clock_changed 0 19]"
 }
 
-# Fill before routing, so that the router sees the fill cells' rails, and route
-proc fill {} {
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-}
-fill
-route_with_clocks_held $report_dir/5_3_route_drc.rpt
-
-# Protect the gates that the routes leave over the antenna ratio and route those nets
-# again, for up to three rounds, because a rerouted net can break the rule once more
-set round 0
-while {[signal_antennas] > 0 && $round < 3} {
-    remove_fillers
-    repair_signal_antennas
-    check_placement
-    fill
-    route_with_clocks_held $report_dir/5_3_route_drc.rpt
-    incr round
-}
-
-# Save the routes before judging them
-set violations $::held_route_violations
+# Fill before routing, so that the router sees the fill cells' rails, and route with the
+# clock nets held in sessions of their own, with up to three rounds of antenna diodes. The
+# routed database is saved before it is judged, so that the GDS of the best routing is
+# still written. A net left over the antenna ratio is reported here and judged by
+# sign-off.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+set result [route_held_sessions route_repair $report_dir/5_3_route_drc.rpt $report_dir/5_3_route_antenna.rpt 3 \
+                $::env(FLOW_DIR)/5_3_route_repair.odb]
+set violations [dict get $result violations]
 puts "route_repair: $violations violations left by the router"
-set antenna_nets [check_antennas -report_file $report_dir/5_3_route_antenna.rpt]
-puts "route_repair: $antenna_nets nets over the antenna ratio"
-check_placement
-write_db $::env(FLOW_DIR)/5_3_route_repair.odb
-# Stop on routing violations. A net left over the antenna ratio is reported here and
-# judged by sign-off, so that the GDS of the best routing is still written.
+puts "route_repair: [dict get $result antenna_nets] nets over the antenna ratio"
 if {$violations > 0} {
     error "route_repair: $violations routing violations left"
 }

@@ -24,9 +24,9 @@ $(eval $(call stage,5_1_grt,$(F)/4_2_cts_repair.odb $(FLOW_SRC)/global_route.tcl
     $(OPENROAD) $(FLOW_SRC)/global_route.tcl))
 $(eval $(call stage,5_2_route,$(F)/5_1_grt.odb $(FLOW_SRC)/detail_route.tcl $(FLOW_SRC)/load.tcl,,\
     $(OPENROAD) $(FLOW_SRC)/detail_route.tcl))
-$(eval $(call stage,5_3_route_repair,$(F)/5_2_route.odb $(FLOW_SRC)/route_repair.tcl $(FLOW_SRC)/clock_hold.tcl $(FLOW_SRC)/buffer_loaded_nets.tcl $(FLOW_SRC)/extract_spef.tcl $(FLOW_SRC)/spef_corners.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(FLOW_SRC)/slack_table.tcl $(SDC_FUNC) $(FLOW_SRC)/clock_spread.tcl,,\
+$(eval $(call stage,5_3_route_repair,$(F)/5_2_route.odb $(FLOW_SRC)/route_repair.tcl $(FLOW_SRC)/clock_hold.tcl $(FLOW_SRC)/held_route.tcl $(FLOW_SRC)/buffer_loaded_nets.tcl $(FLOW_SRC)/extract_spef.tcl $(FLOW_SRC)/spef_corners.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(FLOW_SRC)/slack_table.tcl $(SDC_FUNC) $(FLOW_SRC)/clock_spread.tcl,,\
     $(OPENROAD) $(FLOW_SRC)/route_repair.tcl))
-$(eval $(call stage,5_4_route_eco,$(F)/5_3_route_repair.odb $(FLOW_SRC)/route_eco.tcl $(FLOW_SRC)/clock_hold.tcl $(FLOW_SRC)/buffer_loaded_nets.tcl $(FLOW_SRC)/spef_opens.py $(FLOW_SRC)/extract_spef.tcl $(FLOW_SRC)/spef_corners.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(FLOW_SRC)/slack_table.tcl $(SDC_FUNC) $(FLOW_SRC)/clock_spread.tcl,,\
+$(eval $(call stage,5_4_route_eco,$(F)/5_3_route_repair.odb $(FLOW_SRC)/route_eco.tcl $(FLOW_SRC)/clock_hold.tcl $(FLOW_SRC)/held_route.tcl $(FLOW_SRC)/buffer_loaded_nets.tcl $(FLOW_SRC)/spef_opens.py $(FLOW_SRC)/extract_spef.tcl $(FLOW_SRC)/spef_corners.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(FLOW_SRC)/slack_table.tcl $(SDC_FUNC) $(FLOW_SRC)/clock_spread.tcl,,\
     $(OPENROAD) $(FLOW_SRC)/route_eco.tcl))
 $(eval $(call stage,6_final,$(F)/5_4_route_eco.odb $(FLOW_SRC)/finish.tcl $(FLOW_SRC)/clock_spread.tcl $(FLOW_SRC)/spef_corners.tcl $(FLOW_SRC)/corners.tcl $(FLOW_SRC)/timing.tcl $(FLOW_SRC)/backend_timing.tcl $(FLOW_SRC)/slack_table.tcl $(SDC_FUNC),,\
     $(OPENROAD) $(FLOW_SRC)/finish.tcl))

@@ -214,6 +214,7 @@ and ``make`` rebuilt the routed repair and every later stage:
 The detailed routing took 2,583 s at 14 threads, the routed repair 1,820 s and
 the ECO stage 1,305 s. Its views were committed (commit ``065401c``), and the
 release run of that commit is ``release_1_2``. The sign-off command was not run
-on this candidate's full layout. The layout picture is
-``runs/routed_candidate3_1_2.png``.
+on this candidate's full layout. Its layout picture, written with the GDS
+(``flow/stream_gds.py``), is the same file byte for byte as that of run ``release_1_2``, and is
+kept once, as ``runs/routed_1_2.png``.
 

@@ -73,3 +73,7 @@ grt_split,2026-12-22,a18f370+,5_1_grt,,,,,,,clock_power_candidate2's tree stage 
 grt_no_unbuffer,2026-12-22,1cb3316+,5_1_grt,-0.740,-21.070,-0.030,0,,,"clock_power_candidate2's tree stage (9c46601) with setup repair in the incremental route run without buffer removal (-skip_buffer_removal): no GRT-0229, 0 overflow, 430 rule nets, 402 resized and 25 hold buffers; slack with global-route parasitics, slow setup -0.740 (65 endpoints), fast hold -0.030; the same database with buffer removal and -verbose stopped with GRT-0229 at gcell 27 39 after 420 setup moves (trial grt_diag)"
 clock_power_candidate3,2026-12-22,eb6671a,5_3_route_repair,-0.610,,0.000,0,3,,"make gds views THREADS=14 in a fresh clone: tree repair setup +0.040 hold +0.080 and global route (0 overflow, slow setup -0.740) as in grt_no_unbuffer; detailed routing 2583 s; slack before the routed repair (extracted) slow setup -0.610 fast hold 0.000; the routed repair stopped with 3 router violations (2 shorts and 1 spacing fault) between net16677 and clk_sub_u_wideband_u_window_gate_gclk_0_2_net on Metal2 near (1771.6, 454.3) um, beside 233 markers inside held clock nets; the folder was pulled to d1d3d33 and run again from 5_3"
 clock_power_candidate3b,2026-12-22,d1d3d33,6_final,0.130,0.000,0.050,0,0,,"clock_power_candidate3's folder pulled to d1d3d33 and rebuilt from the routed repair: 3 cells moved off clock Metal2 in the routed repair and 1 in the ECO stage, 0 router violations in both (233 markers inside held clock nets), final slow setup +0.130 fast hold +0.050, view check PASS; its views committed in 065401c"
+release_1_2,2026-12-22,065401c,signoff,0.394,0.000,0.067,0,0,1350242,"make signoff THREADS=14 SIGNOFF_ARGS=--record in a fresh clone with an empty build/ (8319 s): SIGNOFF PASS with 30 checks and every own check passing; workload power 44.365 mW (goal 54.0), clock network 7.597 mW in the own power table (limit 15.0); clock wiring 0 rewired/rebuffered/open/rule/narrow/spacing at every stage after detailed routing; own clock report 2.135 ns insertion and 0.395 ns skew (-12 ps from detailed routing); clock-pin slew 78.1 ps; 9 of 9 views equal to the committed ones; IR 0.072%; 28/30 and 18/20 mutants; 233 markers inside held clock nets in each held routing; release bars (--release -j 14) SIGNOFF PASS 31 passed in 799 s"
+held_fresh_trial,2026-12-22,065401c+,5_3_route_repair,,,,,20,,"release_1_2's 5_2_route.odb: pin access in one session, then a new session holds the clock nets and runs detailed_route -no_pin_access -droute_end_iter 2 (2 threads): the router read 1493 special nets (1491 held), 0 markers inside held clock nets, 0 wires written on held nets, 20 markers between 2 signal nets and rule-net frames at iterations 0 to 2; not committed"
+held_fresh_trial8,2026-12-22,065401c+,5_3_route_repair,,,,,0,,"as held_fresh_trial with -droute_end_iter 8 (4 threads): 0 markers at iteration 3, where the router stopped; not committed"
+held_sessions_candidate,2026-12-22,ebaf056,6_final,0.130,0.000,0.050,0,0,,"release_1_2's stages to 5_2_route copied into a clone of 3ea2712 with the flow change of ebaf056 (the same but for two comments), the routed stages in sessions of their own (make gds views THREADS=14, 1672 s): routed repair 710 s (1029 in release_1_2), 0 markers inside held clock nets and 0 router violations after 4 passes without a cap, one round of antenna diodes; ECO 326 s (1036), 8 buffers on 3 nets, 11 nets routed again, 0 violations; final slow setup +0.130 hold +0.180, fast setup +2.630 hold +0.050, as in release_1_2; view check PASS; its views committed in ebaf056"

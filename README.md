@@ -10,7 +10,7 @@ after the sample, and all measurement freezes while the analog gain settles.
 It is hardened as one flat IHP SG13G2 block, `pointer_agc`, with six two-port
 SRAM macros.
 
-![Routed pointer_agc of release 1.1, 1,962 x 1,240 um](runs/routed_1_1.png)
+![Routed pointer_agc of release 1.2, 1,962 x 1,240 um, written with the GDS (flow/stream_gds.py) in run release_1_2](runs/routed_1_2.png)
 
 **Sign-off status:** release 1.2 is signed off. One `make signoff
 THREADS=14 SIGNOFF_ARGS=--record` in a fresh clone of commit `065401c` with an
@@ -22,44 +22,45 @@ outline and limits: workload power 44.4 mW against the goal of 54.0 mW (60.6 mW
 in release 1.1), the clock network 7.6 mW against 15.0 mW (22.5 mW). Release
 1.1 (commit `eb7ef18`, run `release_1_1`, `runs/21_release_1_1.rst`) and
 release 1.0 (commit `906b71a`, run `release_1_0`, `runs/17_release.rst`) stay
-buildable and recorded. The table below still gives release 1.1's figures
-until it is brought to release 1.2's.
+buildable and recorded. Every figure in the table below is release 1.2's.
 
 ## Targets and results
 
-The sign-off, bench and own-report figures below come from run `release_1_1`
-(`runs/21_release_1_1.rst`): one `make signoff THREADS=8 SIGNOFF_ARGS=--record`
-in a fresh clone of commit `eb7ef18` with an empty `build/`, every stage built
-in that run. Figures in brackets are release 1.0's (run `release_1_0`), given
-where they moved. The sine SFDR comes from `make model` (`runs/sine_sfdr.txt`), and the
-starting utilization and the outline from `doc/floorplan.rst`, which the
-floorplan script computes on every run. The RTL is that of commit `da41da8`.
+The sign-off, bench and own-report figures below come from run `release_1_2`
+(`runs/24_release_1_2.rst`): one `make signoff THREADS=14 SIGNOFF_ARGS=--record`
+in a fresh clone of commit `065401c` with an empty `build/`, every stage built
+in that run. Figures in brackets are release 1.1's (run `release_1_1`,
+`runs/21_release_1_1.rst`), given where they moved. The sine SFDR comes from
+`make model` (`runs/sine_sfdr.txt`), and the starting utilization and the
+outline from `doc/floorplan.rst`, which the floorplan script computes on every
+run. The RTL is that of commit `baeddb9`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sample clock, setup, slow corner, 5% OCV | 8.138 ns | +0.298 ns (worst of both modes and all corners) [+0.311] | sign-off `slack` |
-| Hold, every corner and mode | 0 | +0.069 ns (fast corner) [+0.061] | sign-off `slack` |
-| `clk_smp` insertion delay, slow corner | 2.7 ns | 2.214 ns (own report) [2.214]; sign-off mean arrival 1.989 ns [1.981] | `flow/clock_report.tcl`, sign-off `clocks` |
-| `clk_smp` skew, slow corner | 0.6 ns | 0.441 ns (own report, every register and the 12 macro clock pins) [0.448] | `flow/clock_report.tcl` |
+| Sample clock, setup, slow corner, 5% OCV | 8.138 ns | +0.394 ns (worst of both modes and all corners) [+0.298] | sign-off `slack` |
+| Hold, every corner and mode | 0 | +0.067 ns (fast corner) [+0.069] | sign-off `slack` |
+| `clk_smp` insertion delay, slow corner | 2.7 ns | 2.135 ns (own report) [2.214]; sign-off mean arrival at the port registers 1.896 ns [1.989] | `flow/clock_report.tcl`, sign-off `clocks` |
+| `clk_smp` skew, slow corner | 0.6 ns | 0.395 ns (own report, every register and the 12 macro clock pins) [0.441] | `flow/clock_report.tcl` |
 | Clock nets after detailed routing | none touched | 0 rewired, rebuffered, opened or off their rule at each stage; 0 width and 0 spacing misses of the rule in the final database | own `clock-wiring` |
-| Clock change from detailed routing to the final database | explained over 20 ps | +5 ps insertion, +5 ps skew, all at the routed repair, whose clock wires and cells are unchanged; the signal nets that it rerouted were not traced | `flow/clock_report.tcl` |
-| Clock-pin slew, typical | 150 ps | 54.5 ps [54.5] | sign-off `clocks` |
+| Clock change from detailed routing to the final database | explained over 20 ps | -12 ps insertion, -11 ps skew, all at the routed repair, whose clock wires and cells are unchanged; the signal nets that it rerouted were not traced [+5, +5] | `flow/clock_report.tcl` |
+| Clock-pin slew, typical | 150 ps | 78.1 ps [54.5] | sign-off `clocks` |
 | Slew, capacitance, fanout | Liberty, 8 | no miss | sign-off `electrical` |
-| Static IR drop | 3% per rail | 0.087% VDD, 0.098% VSS [0.087%, 0.098%] | sign-off `ir` |
+| Static IR drop | 3% per rail | 0.072% VDD, 0.067% VSS [0.087%, 0.098%] | sign-off `ir` |
 | DRC, LVS, router | no marker | 0 markers, clean, 0 [the same] | sign-off `drc`, `lvs`, `routing` |
 | Antenna | no violation | 0 nets | sign-off `antenna` |
 | Die area (goal) | 2,440,000 um2 | 2,432,864 um2 | sign-off `goals` |
-| Cells | about 33,000 | 34,375 logic cells, `CHANNELS` = 1 | sign-off `size`, `runs/synth_counts.rst` |
+| Workload power, typical (goal) | 54.0 mW | 44.4 mW (44.365) [60.6] | sign-off `power`, `goals` |
+| Clock network power, typical | 15.0 mW | 7.597 mW [22.484] | own `make power-table` |
+| Cells | about 33,000 | 34,156 logic cells, `CHANNELS` = 1 [34,375] | sign-off `size`, `runs/synth_counts.rst` |
 | FFT frame and bin-power update | 2,900 cycles | 2,617 | bench `workload` |
 | Fast attack, port to port | 6 cycles | 5 | bench `workload` |
 | Random gain steps inside dwells, bit for bit | model | all twelve runs pass | bench `gain_steps+write_at_start` and the other runs |
 | Sine and cosine SFDR | 72 dBc | 74.07 dBc, worst of 28 words | `runs/sine_sfdr.txt` |
-| Starting utilization | 54% | 53.87% (59.4% routed) | `doc/floorplan.rst` |
+| Starting utilization | 54% | 53.80% (57.1% routed) [53.87%, 59.4%] | `doc/floorplan.rst`, sign-off `placement` |
 | Aspect ratio, long side east-west | 1.6:1 | 1,943 x 1,217 um core | `doc/floorplan.rst` |
-| Freeze coverage, enable and sample bus, per unit | met | 1,176 measurement registers of the specification's table: 2 frozen directly, 1,174 behind 18 frozen clock gates, none missing; enable worst setup +1.44 ns (dwell counter), worst hold +0.11 ns (fast, dwell counter) [107 reached registers, +1.44, +0.12] | own `freeze_report` |
-| 512x32 and 256x32 read paths | met | 512x32 +0.75 ns, 256x32 +2.01 ns at least (slow setup) [+0.74, +2.02] | own `sram_path_report` |
-| Hand-off views equal to the rebuild | equal | 9 of 9 equal (functional and shift Liberty at three corners, LEF, two SDC) [6 of 6] | sign-off `rebuilt` |
-| Power, workload, typical | | 60.6 mW (clock tree 22.5 mW) [60.6 mW, 22.5 mW] | sign-off `power` |
+| Freeze coverage, enable and sample bus, per unit | met | 1,176 measurement registers of the specification's table: 2 frozen directly, 1,174 behind 17 frozen clock gates, none missing; enable worst setup +0.84 ns (channel and dwell counter), worst hold +0.17 ns (fast, channel) [18 gates, +1.44, +0.11] | own `freeze_report` |
+| 512x32 and 256x32 read paths | met | 512x32 +0.73 ns, 256x32 +1.99 ns at least (slow setup) [+0.75, +2.01] | own `sram_path_report` |
+| Hand-off views equal to the rebuild | equal | 9 of 9 equal (functional and shift Liberty at three corners, LEF, two SDC) | sign-off `rebuilt` |
 
 ## Status
 
@@ -75,10 +76,11 @@ Closed:
 - Testbench: twelve runs matching the model bit for bit and the gain strobes
   cycle for cycle, among them register writes landed in, before and after a
   start step (`write_at_start`) and `STATUS` reads landed at the BIST
-  hand-off. 99.4% of lines and 97.4% of branches covered. In
+  hand-off. 99.4% of lines and 97.5% of branches covered. In
   the release runs `release_1_0` and `release_1_1` 29 of 30 mutants and 19 of
-  20 control mutants were caught.
-  The two survivors change no port, which `make mutant-proofs` proves
+  20 control mutants were caught, and in `release_1_2`, on the RTL with the
+  new clock gates, 28 of 30 and 18 of 20.
+  The survivors change no port, which `make mutant-proofs` proves
   (`doc/verification.rst`, Mutants). The proofs run among the own checks of
   `make signoff` and fail it when a proof fails or is not decided.
 - Flow from RTL to GDS under `make`, each stage rerun when its inputs' content
@@ -100,10 +102,22 @@ Closed:
   and the ECO stage lock every clock cell, keep repair off the tree and the
   registers' sizes, and route around the clock nets held as fixed shapes with
   their rule's spacing; the ECO stage stops on any open clock net, in the SPEF
-  or without a wire. In run `release_1_1` `make clock-wiring` counted 0 clock
-  nets rewired, rebuffered, opened or taken off their rule at each stage after
-  the detailed routing, and no width or spacing miss of the rule in the final
-  database; insertion and skew moved by 5 ps.
+  or without a wire. In runs `release_1_1` and `release_1_2` `make
+  clock-wiring` counted 0 clock nets rewired, rebuffered, opened or taken off
+  their rule at each stage after the detailed routing, and no width or spacing
+  miss of the rule in the final database; insertion and skew moved by 5 ps and
+  by 12 ps.
+- Clock and register power (release 1.2): the power table of release 1.1 by
+  group, clock class, gate, unit and macro (`runs/22_power.rst`), the tree
+  derived from it (`doc/floorplan.rst`, Clock tree), its review (DR20 to DR28),
+  clock gates on the FFT transform and the fast-attack window, and three
+  candidates (`runs/23_power_candidate.rst`). Workload power 44.4 mW against
+  54.0, the clock network 7.6 mW against 15.0 (run `release_1_2`).
+- The cause of the markers that the router left between the shapes of one
+  held clock net (257 in each held routing of `release_1_1`, 233 of
+  `release_1_2`): in the session where pin access had run, the router only
+  updated its design and kept the clock nets regular, so the held shapes were
+  route shapes to it (`runs/24_release_1_2.rst`, with the tool's source lines).
 - Hand-off views (`make views`): GDS, LEF, Liberty of the functional and the
   shift mode at three corners, each written in a session of its own, netlist,
   SPEF at both extraction corners and the hand-off SDC. The view check
@@ -121,9 +135,9 @@ Closed:
   power table's clock network against 15.0 mW (it fails on release 1.1 at
   22.484 mW, `runs/22_power.rst`).
 - CI (`.ci/run`) from a fresh clone with an empty HOME: passed on the release
-  commit `eb7ef18` in 517 s and on `ca16cf4`, the release record, in 432 s,
-  and on `a796892` and `a18f370` of the release 1.2 work (the commits after
-  `a18f370` change only documents and run records).
+  1.1 commit `eb7ef18` in 517 s and on `ca16cf4`, its record, in 432 s, and on
+  `89ee0c7` of release 1.2, and on the landing that ended with `065401c`
+  (482 s).
 
 Open:
 - The clock nets are routed in the same detailed routing pass as the signals,
@@ -131,25 +145,13 @@ Open:
   tried and left a signal routing that did not converge
   (`runs/20_clock_routing.rst`); the locations of its violations were not
   read.
-- While the clock nets are held, the router marks spacing between the special
-  boxes of one clock net, which it cannot repair. The stages count those
-  markers apart and stop only on markers that involve another net, and the
-  router's passes are capped at 8 in those sessions (257 such markers in each
-  held routing of run `release_1_1`, 238 in the candidate). Every one lies
-  across the gap of a jog between two segments a track apart. Neither cutting
-  the obstruction frames back from the net's own shapes nor drawing the jog's
-  segments overlapping removed any (`runs/23_power_candidate.rst`); the cause
-  is not found.
-- Release 1.2 is not made. Its clean run of commit `065401c` (run
-  `release_1_2`) is running. `GRT-0229` in the incremental global route (the
-  second candidate) is worked round by setup repair there without buffer
-  removal (commit `eb6671a`, run `grt_no_unbuffer`), and the three router
-  violations of the third candidate's first routed repair, a signal pin of a
-  newly placed cell under a held clock wire on Metal2, by moving such cells
-  off the clock wiring before routing (commit `d1d3d33`,
-  `doc/floorplan.rst`).
-- `signoff/pending` is empty at `065401c`; until the release run renews them,
-  the committed sign-off record is release 1.1's.
+- Release 1.2's flow keeps those 233 markers and caps the router's passes at
+  8 in the held sessions. Commit `ebaf056` routes in sessions of their own,
+  where the router reads the held nets as special nets: its candidate (run
+  `held_sessions_candidate`, `runs/25_held_sessions.rst`) left no marker and
+  needed no cap, with the same final slack. It is not yet released; its clean
+  `make signoff` (run `release_1_3`) is running.
+- `signoff/pending` is empty.
 - The late clock of the mixer's `cos_q` registers (commit `c4923e1`) was judged
   at the tree stage and global route only, and was not part of the review of
   the new tree (`doc/design_review.rst`, DR20 to DR28).

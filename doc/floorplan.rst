@@ -95,22 +95,25 @@ Clock tree
 
 ``clk_smp`` enters on the west edge at its south end, 5 um above the core's
 lower left corner. The tree's centre is the centroid of the loads of its top
-level, (1,012, 710) um, so the trunk runs about 695 um north up the west band and
-about 1,000 um east along the north edge of the middle row, 1,689 um in all. The
+level, (1,023, 723) um in run ``release_1_2``, so the trunk runs about 700 um
+north up the west band and about 1,000 um east along the north edge of the
+middle row, 1,719 um in all (the tree stage's log). The
 platform gives Metal5 0.684 ohm and 0.086 fF per um, and sign-off scales the
 capacitance by 1.12 at the slow corner, so a 500 um stage of ``sg13g2_buf_16``
 drives 342 ohm and 48 fF of wire into the next buffer's 16 fF. Its wire delay is
 about 14 ps (Elmore), against about 0.14 ns for the buffer itself, so the
 buffer pitch is set by the clock slew limit rather than by delay. A pitch of at
-most 500 um gives the root buffer and three trunk stages, 422 um apart.
+most 500 um gives the root buffer and three trunk stages, about 430 um apart.
 
-From the centre, two buffers at (564, 706) and (1,460, 703) um each drive 8 of
-the 16 first-level buffers, each of which drives 5 taps or gates. Every tap and
-gate is thus 7 buffers from the clock pin, not counting its delay buffers. The
-upper tree is built by ``flow/cts.tcl`` from the placement alone, so its
-masters and places are those of release 1.1. The figures below are those of run
-``clock_taps_3`` at the tree stage, with estimated wires, at the slow corner
-with the 5% late derate.
+From the centre, two buffers (at (564, 706) and (1,460, 703) um in run
+``clock_taps_3``) each drive 8 of the 16 first-level buffers, each of which
+drives 5 taps or gates. Every tap and gate is thus 7 buffers from the clock
+pin, not counting its delay buffers. The upper tree is built by
+``flow/cts.tcl`` from the placement alone, with the same masters in every
+release; its places follow each run's placement, and the clock gates of
+release 1.2 moved them a little (10 register taps of 117 to 139 sinks in run
+``release_1_2``). The figures below are those of run ``clock_taps_3`` at the
+tree stage, with estimated wires, at the slow corner with the 5% late derate.
 
 ==============================  =====================================
 Point of the upper tree         Estimated arrival at its output
@@ -202,7 +205,8 @@ its latest capture register, for its read path (``doc/design_review.rst``,
 DR3). The other macros are balanced 0.25 ns ahead of the latest sink, which
 gives their inputs hold margin against the registers that drive them. The clock
 spread at each stage of release 1.1's tree is in
-``runs/16_clock_structure.rst``.
+``runs/16_clock_structure.rst``, and that of release 1.2's routed tree in
+``runs/24_release_1_2.rst`` (Clock wiring and clock spread).
 
 After the repair at the tree stage, each register that still misses setup
 while its outputs have over 1 ns to spare is clocked late through one
@@ -220,7 +224,7 @@ and 0.21 um spacing. The nets that end at registers and macro clock pins use
 the default rule. ``flow/global_route.tcl`` sets the rule by query (every clock
 net whose loads are all buffers or clock gates) before the last global route,
 and the router keeps its widths and spacing from then on. The table gives each class of net
-as routed in run ``release_1_1``, from ``flow/clock_wiring.py`` on its final
+as routed in run ``release_1_2``, from ``flow/clock_wiring.py`` on its final
 database with the slow-corner SPEF. The clock wiring there is that of the
 detailed routing stage, which no later stage changed in that run. The trunk row includes the two nets of ``clk_cfg`` from its pin
 to its root buffer's output. Capacitance is that of the slow-corner SPEF,
@@ -229,11 +233,11 @@ coupling included, and the coupling column is the part of it to other nets.
 ==============  ====  =======  ==========  =========  ===========  ===========  ========
 Class           Nets  On rule  Length um   Longest    On Metal4/5  Cap each fF  Coupling
 ==============  ====  =======  ==========  =========  ===========  ===========  ========
-Trunk           8     8        2,797       936 um     99%          39.5         1%
-Upper tree      18    15       14,087      2,286 um   98%          99.9         6%
-Gate outputs    60    60       789         73 um      45%          2.1          23%
-Below taps      375   375      65,943      641 um     92%          22.3         4%
-Leaves          1349  0        133,295     773 um     13%          16.2         35%
+Trunk           8     8        2,827       952 um     98%          39.4         1%
+Upper tree      18    18       13,263      2,421 um   98%          91.9         2%
+Gate outputs    64    64       653         18 um      0%           1.7          34%
+Below taps      289   289      84,623      1,398 um   97%          36.6         1%
+Leaves          1112  51       102,896     647 um     8%           14.9         33%
 ==============  ====  =======  ==========  =========  ===========  ===========  ========
 
 The platform gives Metal4 0.63 ohm and 0.17 fF per um at the default width,
@@ -241,8 +245,8 @@ and the technology LEF adds little capacitance for the double width (its area
 term is 0.009 fF per um2 against 0.09 fF per um for the two edges), so the rule
 halves the resistance at almost the same capacitance. A distributed wire of
 length l has an Elmore delay of about 0.5 r c l squared. With the slow corner's
-capacitance (0.19 fF per um) that is about 0.31 ns for the longest net of the
-upper tree at the default width, and 25 ps for the longest net below the taps
+capacitance (0.19 fF per um) that is about 0.35 ns for the longest net of the
+upper tree at the default width, and 0.12 ns for the longest net below the taps
 and gates, each halved by the rule. These nets are where the
 tree's insertion delay and its branch-to-branch differences come from, and
 where a neighbour's switching would shift an arrival that no other branch
@@ -251,14 +255,17 @@ sees, so the doubled spacing keeps their coupling low.
 In release 1.1 three of the upper tree's nets also drove a clock gate
 directly, so not all of their loads were buffers and they kept the default
 rule. Clock gates now count as drivers, so these nets are on the rule of their
-class.
+class. ``flow/clock_wiring.py`` classes a net as a leaf when any of its loads is
+not a buffer, so the 51 leaf nets on the rule in the table are rule nets of that
+kind: 48 that feed a clock gate and 3 level nets that carry an antenna diode
+(read from the final DEF of run ``release_1_2``).
 
 The rule doubles the width as well as the spacing. Against single width at
 double spacing, the extra 0.2 um of width adds only the area term, about
 0.002 fF per um or 1% of the wire's capacitance, and halves the resistance of
 the upper tree's long nets. Double spacing, not the width, keeps the coupling
-down, and both rules have it. The 1% is about 0.1 pF over the nets between
-drivers, under 0.02 mW at the clock rate, so the double width is kept for its
+down, and both rules have it. The 1% is about 0.13 pF over the nets between
+drivers, about 0.02 mW at the clock rate, so the double width is kept for its
 delay.
 
 The gate outputs are short, so the rule adds nothing to their delay. A gate
@@ -266,12 +273,12 @@ drives one ``sg13g2_buf_8`` beside it, or a single leaf at the centroid of its
 registers, where the gate itself is placed. The gate (``sg13g2_slgcp_1``) is the
 weakest driver of the tree, and the rule keeps other nets at double spacing
 from its output. The leaves end at the registers' clock pins on Metal2 and
-Metal3, where the tracks are most crowded. A leaf averages 98 um, with a wire
-delay under 1 ps, and the longest (a macro tap's four clock pins) about 35 ps.
-The rule would take two tracks for each of their 133 mm of wire with little
-gain in timing, so they keep the default rule. Double spacing alone would cut
-their coupling, 35% of their capacitance, but it takes the same second track
-where the tracks are scarcest.
+Metal3, where the tracks are most crowded. In run ``release_1_1`` a leaf
+averaged 98 um, with a wire delay under 1 ps, and the longest (a macro tap's
+four clock pins) about 35 ps. The rule would take two tracks for each of
+their 103 mm of wire with little gain in timing, so they keep the default rule.
+Double spacing alone would cut their coupling, 33% of their capacitance, but it
+takes the same second track where the tracks are scarcest.
 
 Clock routing
 ~~~~~~~~~~~~~

@@ -356,7 +356,8 @@ the draw now numbers differently. Survivors 27 and 90 only keep the transform
 clock running in idle cycles. With the new gates forced open, none of the
 twelve runs saw a gated register change in a cycle in which its gate was
 closed, so neither changes a port in the runs. Both are proved below and are
-part of ``make mutant-proofs``.
+part of ``make mutant-proofs``. The release run ``release_1_2`` on that RTL
+caught the same 28 of 30 and 18 of 20, with the same four survivors.
 
 ========  ====================================  =================================  ===============================
 Survivor  Place                                 Mutation                           Verdict
@@ -553,8 +554,8 @@ table is missing or cannot be read. It also gives, per unit, the worst slack of
 any path into the frozen gates' enables and into the directly frozen registers
 (slow setup, fast hold), and the worst slack of the freeze enable and the
 sample bus at both corners. A negative slack, or a frozen pin without a timed
-path, fails the report too. On the release databases (runs ``release_1_0``
-and ``release_1_1``) it counted the same registers:
+path, fails the report too. On the release databases of runs ``release_1_0``
+and ``release_1_1`` it counted these registers:
 
 =================  =====  ======  =====  ================  =======
 Unit               Gates  Direct  Gated  Listed registers  Missing
@@ -565,6 +566,11 @@ Unit               Gates  Direct  Gated  Listed registers  Missing
 ``fft_capture``    3      1       39     40                0
 ``dwell_counter``  2      0       87     87                0
 =================  =====  ======  =====  ================  =======
+
+On that of run ``release_1_2`` it counted the same listed, direct and gated
+registers, none missing, behind 17 gates: three in ``wideband`` and one in
+``fft_capture``, the other units as above. Why the gate counts of those two
+units moved was not traced.
 
 A register behind a frozen gate counts as gated even where its data logic
 also takes the freeze, as in the dwell schedule. With the enable of one copy

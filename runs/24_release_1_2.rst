@@ -9,23 +9,25 @@ tree below the taps and gates is built for power (``doc/floorplan.rst``, Clock
 tree; ``runs/22_power.rst`` and ``runs/23_power_candidate.rst``), and the FFT
 transform and the fast-attack window have clock gates (``doc/spec.rst``).
 
-=====================  ==========
-Stage                  Seconds
-=====================  ==========
-synthesis              43
-netlist to placement   248
-scan stitching         27
-clock tree             68
-repair after the tree  84
-global routing         316
-detailed routing       1,321
-routed repair          1,029
-routed ECO             1,036
-final stage            61
-GDS, views, own checks about 1,500
-sign-off command       about 2,700 (DRC decks 2,648)
-power table            about 60
-=====================  ==========
+======================  =============================
+Stage                   Seconds
+======================  =============================
+synthesis               43
+netlist to placement    248
+scan stitching          27
+clock tree              68
+repair after the tree   84
+global routing          316
+detailed routing        1,321
+routed repair           1,029
+routed ECO              1,036
+final stage             61
+GDS                     about 65
+views and their check   about 610
+own checks              about 500
+sign-off command        about 2,870 (DRC decks 2,648)
+power table             about 60
+======================  =============================
 
 The whole ``make`` took 8,319 s and returned 0. The times without a stage line of
 their own come from the dates of the files and log lines that each step wrote.

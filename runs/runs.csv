@@ -77,3 +77,4 @@ release_1_2,2026-12-22,065401c,signoff,0.394,0.000,0.067,0,0,1350242,"make signo
 held_fresh_trial,2026-12-22,065401c+,5_3_route_repair,,,,,20,,"release_1_2's 5_2_route.odb: pin access in one session, then a new session holds the clock nets and runs detailed_route -no_pin_access -droute_end_iter 2 (2 threads): the router read 1493 special nets (1491 held), 0 markers inside held clock nets, 0 wires written on held nets, 20 markers between 2 signal nets and rule-net frames at iterations 0 to 2; not committed"
 held_fresh_trial8,2026-12-22,065401c+,5_3_route_repair,,,,,0,,"as held_fresh_trial with -droute_end_iter 8 (4 threads): 0 markers at iteration 3, where the router stopped; not committed"
 held_sessions_candidate,2026-12-22,ebaf056,6_final,0.130,0.000,0.050,0,0,,"release_1_2's stages to 5_2_route copied into a clone of 3ea2712 with the flow change of ebaf056 (the same but for two comments), the routed stages in sessions of their own (make gds views THREADS=14, 1672 s): routed repair 710 s (1029 in release_1_2), 0 markers inside held clock nets and 0 router violations after 4 passes without a cap, one round of antenna diodes; ECO 326 s (1036), 8 buffers on 3 nets, 11 nets routed again, 0 violations; final slow setup +0.130 hold +0.180, fast setup +2.630 hold +0.050, as in release_1_2; view check PASS; its views committed in ebaf056"
+release_1_3,2026-12-22,ebaf056,signoff,0.394,0.000,0.064,0,0,1349901,"make signoff THREADS=14 SIGNOFF_ARGS=--record in a fresh clone with an empty build/ (6867 s): SIGNOFF PASS with 30 checks and every own check passing; held routings in sessions of their own: 0 markers inside held clock nets, 4 router passes without a cap, routed repair 654 s and ECO 273 s; workload power 44.365 mW, clock network 7.598 mW; clock wiring 0 touched after detailed routing; own clock report 2.138 ns insertion and 0.397 ns skew; clock-pin slew 78.0 ps; 9 of 9 views equal; IR 0.072%; release bars (--release -j 14) SIGNOFF PASS 31 passed in 811 s"

@@ -10,57 +10,64 @@ after the sample, and all measurement freezes while the analog gain settles.
 It is hardened as one flat IHP SG13G2 block, `pointer_agc`, with six two-port
 SRAM macros.
 
-![Routed pointer_agc of release 1.2, 1,962 x 1,240 um, written with the GDS (flow/stream_gds.py) in run release_1_2](runs/routed_1_2.png)
+![Routed pointer_agc of release 1.3, 1,962 x 1,240 um, written with the GDS (flow/stream_gds.py) in run release_1_3](runs/routed_1_3.png)
 
-**Sign-off status:** release 1.2 is signed off. One `make signoff
-THREADS=14 SIGNOFF_ARGS=--record` in a fresh clone of commit `065401c` with an
+**Sign-off status:** release 1.3 is signed off. One `make signoff
+THREADS=14 SIGNOFF_ARGS=--record` in a fresh clone of commit `ebaf056` with an
 empty `build/` gave `SIGNOFF PASS pointer_agc: 30 passed` with every own check
-passing (run `release_1_2`, `runs/24_release_1_2.rst`), and the release bars
+passing (run `release_1_3`, `runs/26_release_1_3.rst`), and the release bars
 (`signoff run --release`) on the same build gave `SIGNOFF PASS pointer_agc: 31
-passed`. Release 1.2 recovers clock and register power at release 1.1's clock,
-outline and limits: workload power 44.4 mW against the goal of 54.0 mW (60.6 mW
-in release 1.1), the clock network 7.6 mW against 15.0 mW (22.5 mW). Release
-1.1 (commit `eb7ef18`, run `release_1_1`, `runs/21_release_1_1.rst`) and
-release 1.0 (commit `906b71a`, run `release_1_0`, `runs/17_release.rst`) stay
-buildable and recorded. Every figure in the table below is release 1.2's.
+passed`. Release 1.3 is release 1.2 with the routed repair and the ECO stage
+routing around the held clock nets in sessions of their own: no marker is left
+inside a held clock net (233 in release 1.2) and the router's passes need no
+cap (`runs/25_held_sessions.rst`).
+
+Release 1.2 (commit `065401c`, run `release_1_2`, `runs/24_release_1_2.rst`,
+`SIGNOFF PASS` with 30 checks and the release bars with 31) recovered clock and
+register power at release 1.1's clock, outline and limits: workload power 44.4
+mW against the goal of 54.0 mW (60.6 mW in release 1.1), the clock network 7.6
+mW against 15.0 mW (22.5 mW). Releases 1.2, 1.1 (commit `eb7ef18`, run
+`release_1_1`, `runs/21_release_1_1.rst`) and 1.0 (commit `906b71a`, run
+`release_1_0`, `runs/17_release.rst`) stay buildable and recorded.
 
 ## Targets and results
 
-The sign-off, bench and own-report figures below come from run `release_1_2`
-(`runs/24_release_1_2.rst`): one `make signoff THREADS=14 SIGNOFF_ARGS=--record`
-in a fresh clone of commit `065401c` with an empty `build/`, every stage built
-in that run. Figures in brackets are release 1.1's (run `release_1_1`,
-`runs/21_release_1_1.rst`), given where they moved. The sine SFDR comes from
-`make model` (`runs/sine_sfdr.txt`), and the starting utilization and the
-outline from `doc/floorplan.rst`, which the floorplan script computes on every
-run. The RTL is that of commit `baeddb9`.
+The column "Release 1.3" comes from run `release_1_3` (`runs/26_release_1_3.rst`),
+the column "Release 1.2" from run `release_1_2` (`runs/24_release_1_2.rst`), each
+one `make signoff THREADS=14 SIGNOFF_ARGS=--record` in a fresh clone with an
+empty `build/`, every stage built in that run. Figures in brackets are release
+1.1's (run `release_1_1`, `runs/21_release_1_1.rst`), given where they moved.
+The sine SFDR comes from `make model` (`runs/sine_sfdr.txt`), and the starting
+utilization and the outline from `doc/floorplan.rst`, which the floorplan
+script computes on every run. The RTL of both releases is that of commit
+`baeddb9`.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Sample clock, setup, slow corner, 5% OCV | 8.138 ns | +0.394 ns (worst of both modes and all corners) [+0.298] | sign-off `slack` |
-| Hold, every corner and mode | 0 | +0.067 ns (fast corner) [+0.069] | sign-off `slack` |
-| `clk_smp` insertion delay, slow corner | 2.7 ns | 2.135 ns (own report) [2.214]; sign-off mean arrival at the port registers 1.896 ns [1.989] | `flow/clock_report.tcl`, sign-off `clocks` |
-| `clk_smp` skew, slow corner | 0.6 ns | 0.395 ns (own report, every register and the 12 macro clock pins) [0.441] | `flow/clock_report.tcl` |
-| Clock nets after detailed routing | none touched | 0 rewired, rebuffered, opened or off their rule at each stage; 0 width and 0 spacing misses of the rule in the final database | own `clock-wiring` |
-| Clock change from detailed routing to the final database | explained over 20 ps | -12 ps insertion, -11 ps skew, all at the routed repair, whose clock wires and cells are unchanged; the signal nets that it rerouted were not traced [+5, +5] | `flow/clock_report.tcl` |
-| Clock-pin slew, typical | 150 ps | 78.1 ps [54.5] | sign-off `clocks` |
-| Slew, capacitance, fanout | Liberty, 8 | no miss | sign-off `electrical` |
-| Static IR drop | 3% per rail | 0.072% VDD, 0.067% VSS [0.087%, 0.098%] | sign-off `ir` |
-| DRC, LVS, router | no marker | 0 markers, clean, 0 [the same] | sign-off `drc`, `lvs`, `routing` |
-| Antenna | no violation | 0 nets | sign-off `antenna` |
-| Die area (goal) | 2,440,000 um2 | 2,432,864 um2 | sign-off `goals` |
-| Workload power, typical (goal) | 54.0 mW | 44.4 mW (44.365) [60.6] | sign-off `power`, `goals` |
-| Clock network power, typical | 15.0 mW | 7.597 mW [22.484] | own `make power-table` |
-| Cells | about 33,000 | 34,156 logic cells, `CHANNELS` = 1 [34,375] | sign-off `size`, `runs/synth_counts.rst` |
-| FFT frame and bin-power update | 2,900 cycles | 2,617 | bench `workload` |
-| Fast attack, port to port | 6 cycles | 5 | bench `workload` |
-| Random gain steps inside dwells, bit for bit | model | all twelve runs pass | bench `gain_steps+write_at_start` and the other runs |
-| Sine and cosine SFDR | 72 dBc | 74.07 dBc, worst of 28 words | `runs/sine_sfdr.txt` |
-| Starting utilization | 54% | 53.80% (57.1% routed) [53.87%, 59.4%] | `doc/floorplan.rst`, sign-off `placement` |
-| Aspect ratio, long side east-west | 1.6:1 | 1,943 x 1,217 um core | `doc/floorplan.rst` |
-| Freeze coverage, enable and sample bus, per unit | met | 1,176 measurement registers of the specification's table: 2 frozen directly, 1,174 behind 17 frozen clock gates, none missing; enable worst setup +0.84 ns (channel and dwell counter), worst hold +0.17 ns (fast, channel) [18 gates, +1.44, +0.11] | own `freeze_report` |
-| 512x32 and 256x32 read paths | met | 512x32 +0.73 ns, 256x32 +1.99 ns at least (slow setup) [+0.75, +2.01] | own `sram_path_report` |
-| Hand-off views equal to the rebuild | equal | 9 of 9 equal (functional and shift Liberty at three corners, LEF, two SDC) | sign-off `rebuilt` |
+| Target | Limit | Release 1.3 | Release 1.2 [1.1] | Source |
+|---|---|---|---|---|
+| Sample clock, setup, slow corner, 5% OCV | 8.138 ns | +0.394 ns | +0.394 ns (worst of both modes and all corners) [+0.298] | sign-off `slack` |
+| Hold, every corner and mode | 0 | +0.064 ns (fast corner) | +0.067 ns (fast corner) [+0.069] | sign-off `slack` |
+| `clk_smp` insertion delay, slow corner | 2.7 ns | 2.138 ns; mean arrival 1.896 ns | 2.135 ns (own report) [2.214]; sign-off mean arrival at the port registers 1.896 ns [1.989] | `flow/clock_report.tcl`, sign-off `clocks` |
+| `clk_smp` skew, slow corner | 0.6 ns | 0.397 ns | 0.395 ns (own report, every register and the 12 macro clock pins) [0.441] | `flow/clock_report.tcl` |
+| Clock nets after detailed routing | none touched | none touched, 0 misses | 0 rewired, rebuffered, opened or off their rule at each stage; 0 width and 0 spacing misses of the rule in the final database | own `clock-wiring` |
+| Clock change from detailed routing to the final database | explained over 20 ps | -9 ps insertion, -9 ps skew, at the routed repair | -12 ps insertion, -11 ps skew, all at the routed repair, whose clock wires and cells are unchanged; the signal nets that it rerouted were not traced [+5, +5] | `flow/clock_report.tcl` |
+| Clock-pin slew, typical | 150 ps | 78.0 ps | 78.1 ps [54.5] | sign-off `clocks` |
+| Slew, capacitance, fanout | Liberty, 8 | no miss | no miss | sign-off `electrical` |
+| Static IR drop | 3% per rail | 0.072% VDD, 0.067% VSS | 0.072% VDD, 0.067% VSS [0.087%, 0.098%] | sign-off `ir` |
+| DRC, LVS, router | no marker | 0 markers, clean, 0; no marker inside a held clock net (233 in 1.2) | 0 markers, clean, 0 [the same] | sign-off `drc`, `lvs`, `routing` |
+| Antenna | no violation | 0 nets | 0 nets | sign-off `antenna` |
+| Die area (goal) | 2,440,000 um2 | 2,432,864 um2 | 2,432,864 um2 | sign-off `goals` |
+| Workload power, typical (goal) | 54.0 mW | 44.4 mW (44.365) | 44.4 mW (44.365) [60.6] | sign-off `power`, `goals` |
+| Clock network power, typical | 15.0 mW | 7.598 mW | 7.597 mW [22.484] | own `make power-table` |
+| Cells | about 33,000 | 34,156 logic cells | 34,156 logic cells, `CHANNELS` = 1 [34,375] | sign-off `size`, `runs/synth_counts.rst` |
+| FFT frame and bin-power update | 2,900 cycles | 2,617 | 2,617 | bench `workload` |
+| Fast attack, port to port | 6 cycles | 5 | 5 | bench `workload` |
+| Random gain steps inside dwells, bit for bit | model | all twelve runs pass | all twelve runs pass | bench `gain_steps+write_at_start` and the other runs |
+| Sine and cosine SFDR | 72 dBc | 74.07 dBc | 74.07 dBc, worst of 28 words | `runs/sine_sfdr.txt` |
+| Starting utilization | 54% | 53.80% (57.1% routed) | 53.80% (57.1% routed) [53.87%, 59.4%] | `doc/floorplan.rst`, sign-off `placement` |
+| Aspect ratio, long side east-west | 1.6:1 | 1,943 x 1,217 um core | 1,943 x 1,217 um core | `doc/floorplan.rst` |
+| Freeze coverage, enable and sample bus, per unit | met | as release 1.2: none missing, +0.84 ns, +0.17 ns | 1,176 measurement registers of the specification's table: 2 frozen directly, 1,174 behind 17 frozen clock gates, none missing; enable worst setup +0.84 ns (channel and dwell counter), worst hold +0.17 ns (fast, channel) [18 gates, +1.44, +0.11] | own `freeze_report` |
+| 512x32 and 256x32 read paths | met | +0.73 ns and +1.99 ns, as release 1.2 | 512x32 +0.73 ns, 256x32 +1.99 ns at least (slow setup) [+0.75, +2.01] | own `sram_path_report` |
+| Hand-off views equal to the rebuild | equal | 9 of 9 equal | 9 of 9 equal (functional and shift Liberty at three corners, LEF, two SDC) | sign-off `rebuilt` |
 
 ## Status
 
@@ -118,6 +125,10 @@ Closed:
   `release_1_2`): in the session where pin access had run, the router only
   updated its design and kept the clock nets regular, so the held shapes were
   route shapes to it (`runs/24_release_1_2.rst`, with the tool's source lines).
+  From commit `ebaf056` (release 1.3) each held routing runs in a session of
+  its own, where the router reads the held nets as special nets: 0 such
+  markers and no cap on the router's passes in run `release_1_3`, and the
+  routed repair and ECO stage took 927 s instead of 2,065 s.
 - Hand-off views (`make views`): GDS, LEF, Liberty of the functional and the
   shift mode at three corners, each written in a session of its own, netlist,
   SPEF at both extraction corners and the hand-off SDC. The view check
@@ -136,8 +147,9 @@ Closed:
   22.484 mW, `runs/22_power.rst`).
 - CI (`.ci/run`) from a fresh clone with an empty HOME: passed on the release
   1.1 commit `eb7ef18` in 517 s and on `ca16cf4`, its record, in 432 s, and on
-  `89ee0c7` of release 1.2, and on the landing that ended with `065401c`
-  (482 s).
+  `89ee0c7` of release 1.2, on the landing that ended with `065401c`
+  (482 s), and on `b1748c4`, after the release 1.3 commit `ebaf056` (447 s;
+  the commits between them change only documents and run records).
 
 Open:
 - The clock nets are routed in the same detailed routing pass as the signals,
@@ -145,12 +157,6 @@ Open:
   tried and left a signal routing that did not converge
   (`runs/20_clock_routing.rst`); the locations of its violations were not
   read.
-- Release 1.2's flow keeps those 233 markers and caps the router's passes at
-  8 in the held sessions. Commit `ebaf056` routes in sessions of their own,
-  where the router reads the held nets as special nets: its candidate (run
-  `held_sessions_candidate`, `runs/25_held_sessions.rst`) left no marker and
-  needed no cap, with the same final slack. It is not yet released; its clean
-  `make signoff` (run `release_1_3`) is running.
 - `signoff/pending` is empty.
 - The late clock of the mixer's `cos_q` registers (commit `c4923e1`) was judged
   at the tree stage and global route only, and was not part of the review of

@@ -76,3 +76,7 @@ sign-off's. The sign-off command was not run on this candidate. Its views are
 committed in ``ebaf056``: the LEF and the two SDC files equal release 1.2's, and
 the six Liberty files differ in their figures, because the ECO stage buffered
 fewer nets.
+
+Commit ``ebaf056`` was then built clean and signed off as release 1.3 (run
+``release_1_3``, ``runs/26_release_1_3.rst``), with the same routing results as
+this candidate in both routed stages.

@@ -82,8 +82,8 @@ set_max_delay 8.138 -ignore_clock_latency -from [get_ports rst_smp_n]
 set_max_delay 25.0 -ignore_clock_latency -from [get_ports rst_cfg_n]
 set_false_path -hold -from [get_ports {rst_smp_n rst_cfg_n}]
 
-# The clocks are asynchronous. The request and acknowledge cross through two-flop
-# synchronizers, and address, write data and read data are held stable for the whole
+# The clocks are asynchronous. The request, the acknowledge and the sample side's
+# readiness cross through two-flop synchronizers, and address, write data and read data are held stable for the whole
 # handshake. Bound every crossing to one sample period instead of a full cut, and drop
 # its hold check, which has no meaning between unrelated clocks.
 set_max_delay 8.138 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_smp]

@@ -37,8 +37,8 @@ global-route databases of run ``clock_power_dev12``. Runs are described in
        freeze, so no dwell ends.
      - high
      - Every step clears the clip window, flags are ignored until the freeze
-       ends, a step in a freeze restarts it, and at ``GAIN_MIN`` no step is
-       made and a sticky bit is reported.
+       ends, a start step in a fast-attack freeze restarts it, and at
+       ``GAIN_MIN`` no step is made and a sticky bit is reported.
      - run ``burst``, and the latency figure of run ``workload``
    * - DR3
      - The 512x32 read path has 0.4 to 0.6 ns of slack before skew, while its
@@ -63,8 +63,8 @@ global-route databases of run ``clock_power_dev12``. Runs are described in
      - ``rst_smp_n`` pulses mid-dwell while bin 17 holds 5,000. The next
        report's histogram starts from 5,000, not from 0.
      - high
-     - A 256-cycle clear sweep follows every ``clk_smp`` reset release and
-       every BIST, and the first dwell waits for it.
+     - A sweep that clears the 256 bins follows every ``clk_smp`` reset
+       release and every BIST, and the first dwell waits for it.
      - run ``smp_reset``
    * - DR6
      - Sizing the core at 54% from the netlist without scan gives 56 to 58%
@@ -76,8 +76,9 @@ global-route databases of run ``clock_power_dev12``. Runs are described in
      - ``bist_start`` rises mid-dwell. The macro forbids access around a
        ``BIST_EN`` change, and the test overwrites frames and counts.
      - medium
-     - BIST starts only while the sequencer is stopped, ``MEN`` is held low
-       around each ``BIST_EN`` edge, and the histogram sweep follows.
+     - BIST starts only while ``RUN`` is 0 and the sequencer, the sweep and
+       the test are idle, ``MEN`` is held low around each ``BIST_EN`` edge,
+       and the histogram sweep follows.
      - run ``bist``
    * - DR8
      - ``rst_cfg_n`` falls just after ``reg_req`` rises, the address and data

@@ -185,12 +185,17 @@ synchronizer on its own clock, so the clock must run for the release to take
 effect, and you may release the two resets in either order. Note the
 following:
 
-* While either domain is in reset, the register port does not acknowledge. A
-  request that you hold across a reset is served once both domains are out of
-  reset.
-* After ``rst_smp_n`` is released, the block clears its histogram memory in
-  256 ``clk_smp`` cycles. No dwell starts before the sweep ends, and a
-  ``bist_start`` edge during the sweep is ignored.
+* While either domain is in reset, the register port acknowledges only an
+  access that was completed before the reset (Pointer-AGC interface, Register
+  port). A request that you hold across a reset and that was not acknowledged
+  before it is served once both domains are out of reset. One that was
+  acknowledged is not served again after a ``rst_smp_n`` reset, and is taken as
+  a new request after a ``rst_cfg_n`` reset. The port needs no least
+  ``rst_smp_n`` pulse width.
+* After ``rst_smp_n`` is released, the block clears its histogram memory in a
+  sweep that ends as the Pointer-AGC specification gives (Magnitude
+  histogram). No dwell starts before the sweep ends, and a ``bist_start``
+  edge during the sweep is ignored.
 * With ``scan_mode`` at 1 the synchronizers are bypassed, and the reset pins
   reach the flops directly.
 
@@ -429,8 +434,10 @@ follows:
    even and odd, 2 and 3 frame 1 even and odd, 4 bin powers, 5 histogram. The
    same bits read in ``BIST_STATUS``.
 
-A histogram sweep of 256 cycles follows the test. A reset of ``clk_smp`` or
-the next accepted start clears ``bist_done`` and ``bist_fail``.
+A histogram sweep follows the test, up to cycle ``h + 257``, where ``h`` is
+the cycle that the rise of ``bist_done`` begins (Pointer-AGC interface, Memory
+BIST). A reset of ``clk_smp`` or the next accepted start clears ``bist_done``
+and ``bist_fail``.
 
 
 Estimates

@@ -81,20 +81,35 @@ Each transfer is a four-phase handshake on ``clk_cfg``:
 3. You lower ``reg_req``. The block then lowers ``reg_ack``.
 4. You may raise ``reg_req`` again once ``reg_ack`` is low.
 
-A transfer takes about three ``clk_cfg`` cycles plus four ``clk_smp``
-cycles each way. ``reg_ack`` stays low while either domain is in reset. A
-request that is held high across a reset of either domain is served once both
-are out of reset.
-
 With both domains out of reset, a request is taken at the first rising edge
-of ``clk_cfg`` at which ``reg_req`` is high, once ``reg_ack`` has been low for
-three ``clk_cfg`` cycles. A write is loaded into its register at the fifth
-rising edge of ``clk_smp`` after that edge, and the register holds the new
-value from the cycle that this edge begins. A read returns every bit as it is
-in the cycle that the third rising edge of ``clk_smp`` after that edge begins.
-The request crosses a two-flop synchronizer, so in silicon both can also come
-one ``clk_smp`` edge later (the sixth edge for a write, the fourth for a read)
-when a ``clk_smp`` edge follows the ``clk_cfg`` edge closely.
+of ``clk_cfg`` at which ``reg_req`` is high and ``reg_ack`` low, and no earlier
+than the third ``clk_cfg`` edge after the edge at which ``reg_ack`` rose for
+the previous transfer. An acknowledged request is never served again. After
+an acknowledge the block takes a new request only once it has sampled
+``reg_req`` low, also when a ``clk_smp`` reset has already cleared ``reg_ack``.
+A ``clk_cfg`` reset clears this memory, so a request that is still high after
+a ``clk_cfg`` reset is taken as a new one.
+
+A write is loaded into its register at the fifth rising edge of ``clk_smp``
+after the edge that takes the request, and the register holds the new value
+from the cycle that this edge begins. A read returns every bit as it is in the
+cycle that the third rising edge of ``clk_smp`` after that edge begins.
+``reg_ack`` rises at the third ``clk_cfg`` edge after that fifth ``clk_smp``
+edge, for a read as for a write, and falls at the first ``clk_cfg`` edge that
+samples ``reg_req`` low. Each crossing goes through a two-flop synchronizer,
+so in silicon each can also come one edge later. The request can reach
+``clk_smp`` one edge later (the sixth edge for a write, the fourth for a read)
+when a ``clk_smp`` edge follows the ``clk_cfg`` edge closely, and ``reg_ack``
+can rise at the fourth ``clk_cfg`` edge.
+
+``reg_ack`` is low from the third ``clk_cfg`` edge after ``rst_smp_n`` is
+asserted (at once for ``rst_cfg_n``) until both domains are out of reset.
+Before that edge it can rise only for an access that was completed before the
+reset, and then with that access's read data. A request that is held high
+across a reset and was not acknowledged before it is served once both domains
+are out of reset, on the register values after the reset. The specification
+(Clocks and resets) gives what the port does for a ``rst_smp_n`` pulse shorter
+than a ``clk_cfg`` period.
 
 
 Registers
@@ -135,9 +150,30 @@ Addr     Name                 Access  Reset         Bits
 
 Channel registers exist for ``c`` below ``CHANNELS`` and read 0 otherwise.
 The working registers of a dwell are copied at its start step, so a write
-during a dwell takes effect at the next start step. ``CONTROL.RUN`` is read
-when it is needed: a first dwell starts when ``RUN`` is 1 and the sequencer is
-idle, and at the end of each dwell the sequencer goes on or stops.
+during a dwell takes effect at the next start step. A first dwell's start step
+is made in the cycle after the first cycle in which ``RUN`` is 1 and the
+sequencer, the histogram sweep and the test are idle. At the end of each dwell
+the sequencer reads ``RUN`` again and goes on or stops.
+
+The read-only fields change in the cycles below, with ``d`` the cycle of a
+start step and ``e`` the end cycle of a dwell, as in the specification.
+
+==================  ========================================================================
+Field               Change
+==================  ========================================================================
+``STATUS[0]``       reads 1 from the start cycle of a first dwell to the stop cycle
+                    ``e + 640`` after the last dwell
+``STATUS[1]``       see `Memory BIST`_, and the specification (Magnitude histogram) for the
+                    sweep after a reset
+``STATUS[2]``       reads 1 from the cycle after the one begun by the edge that first samples
+                    an accepted ``bist_start`` edge high, and falls as in `Memory BIST`_
+``STATUS[3]``       reads 1 from the cycle after a floor hit to the cycle in which the next
+                    report is queued
+``STATUS[12:8]``    see the specification (Reports)
+``DWELL_INDEX``     takes its new value in cycle ``d + 1``
+``REPORT_DROPS``    counts a report dropped at the end of a dwell from cycle ``e + 641``
+``BIST_STATUS``     reads as ``bist_done`` and ``bist_fail`` in the same cycle
+==================  ========================================================================
 
 
 Report words
@@ -164,7 +200,7 @@ Word  Bits      Field
 2     [15:0]    histogram clip count, saturating
 3     [63:40]   wideband clip count, saturating
 3     [39:0]    channel 0 power sum
-4     [45:40]   gain code at the dwell's end cycle
+4     [45:40]   gain register in cycle ``e``, before any step of that cycle
 4     [39:0]    channel 1 power sum (0 without the channel)
 5     [39:0]    channel 2 power sum (0 without the channel)
 6     [63:32]   notch 0: bin in [31:23], averaged power in [22:0] saturating
@@ -181,9 +217,10 @@ Memory BIST
 
 ``bist_fail`` bits: [0] frame 0 even, [1] frame 0 odd, [2] frame 1 even,
 [3] frame 1 odd, [4] bin powers, [5] histogram. A rising edge of
-``bist_start`` is accepted only while ``RUN`` is 0 and the sequencer, the
-histogram sweep and the test are idle. An edge at any other time is ignored and
-changes no output.
+``bist_start`` is accepted only when ``RUN`` is 0 and the sequencer, the
+histogram sweep and the test are idle in the cycle that the edge first sampling
+``bist_start`` high begins. An edge at any other time is ignored and changes no
+output.
 
 An accepted test always takes the same time. ``bist_done`` rises at the
 5,126th rising edge of ``clk_smp`` after the edge that first samples
@@ -191,16 +228,19 @@ An accepted test always takes the same time. ``bist_done`` rises at the
 ``bist_done`` rises at the edge that begins cycle ``h``, the ``STATUS`` bits
 read as follows:
 
-=========  ==========================  =============================
-Cycle      Bit 2 (BIST running)        Bit 1 (histogram sweep)
-=========  ==========================  =============================
-``h``      1                           0
-``h + 1``  1                           1
-``h + 2``  0                           1
-=========  ==========================  =============================
+===========  ==========================  =============================
+Cycle        Bit 2 (BIST running)        Bit 1 (histogram sweep)
+===========  ==========================  =============================
+``h``        1                           0
+``h + 1``    1                           1
+``h + 2``    0                           1
+``h + 257``  0                           1
+``h + 258``  0                           0
+===========  ==========================  =============================
 
 Bit 2 therefore falls one cycle after bit 1 rises, and both read 1 in cycle
-``h + 1`` only.
+``h + 1`` only. The sweep writes the 256 bins, and it is idle from cycle
+``h + 258``.
 
 
 Where requests meet
@@ -234,12 +274,15 @@ Report queued with fewer than 8 words free         the whole report is dropped a
 Fast attack in the start cycle                     dropped; the start step clears the window
 Fast attack during end processing                  stepped at once; the start step then applies the lower of
                                                    the slow loop's code and the current code
-Fast-attack step during a freeze                   restarts the freeze
+Start step during a fast-attack freeze             restarts the freeze with the new dwell's ``SETTLE``
 Histogram scan against updates                     cannot meet: the scan runs only during end processing
 Blocker search against bin-power writes            cannot meet: the search starts after the last frame
 Capture against transform                          never the same frame buffer (frames 2,900 samples apart)
-``rst_smp_n`` during a handshake                   ``reg_ack`` falls synchronously to ``clk_cfg``; a held request
-                                                   is served after the release, on the reset register values
-``rst_cfg_n`` during a handshake                   ``reg_ack`` falls at once; a write already seen by
-                                                   ``clk_smp`` completes; a held request is served after
+``rst_smp_n`` during a handshake                   ``reg_ack`` falls at the third ``clk_cfg`` edge. A request
+                                                   not yet acknowledged is served after the release, on the
+                                                   reset register values. An acknowledged one is never
+                                                   served again
+``rst_cfg_n`` during a handshake                   ``reg_ack`` falls at once. A write already seen by
+                                                   ``clk_smp`` completes. A request still high after the
+                                                   release is served as a new one
 =================================================  =========================================================

@@ -69,24 +69,36 @@ A ``clk_smp`` reset alone does the following:
   included, so the sequencer stops and ``RUN`` reads 0.
 * ``gain_code``, ``gain_strobe``, the notch words and ``notch_enable`` go to 0.
 * The report FIFO is emptied and ``rpt_valid`` is low while the reset lasts.
-* The ``clk_cfg`` side drops ``reg_ack`` two to three ``clk_cfg`` cycles after
-  the reset is asserted, synchronously to ``clk_cfg``, and accepts no new
-  transfer until the ``clk_smp`` side is out of reset. A request held across
-  the reset is served after the release.
-* After the release, the histogram memory is cleared by a 256-cycle sweep
-  before the first dwell can start.
+* The ``clk_cfg`` side drops ``reg_ack`` at the third ``clk_cfg`` edge after
+  the reset is asserted (in silicon possibly the fourth) and takes no new
+  request until the ``clk_smp`` side is out of reset. A request that was not
+  acknowledged before the reset is served after the release (see the
+  Pointer-AGC interface, Register port).
+* After the release, a sweep clears the histogram memory before the first
+  dwell can start (see `Magnitude histogram`_).
 
 A ``clk_cfg`` reset alone clears only the handshake flops on the ``clk_cfg``
 side. ``reg_ack`` falls at once, because this reset is asynchronous in its own
 domain. The register file keeps its contents. A write that the ``clk_smp``
-side has already seen completes. The address and data hold registers have no
-reset and load only when a transfer starts, so neither reset changes data that
-the other side is sampling.
+side has already seen completes. A request that is still high after the
+release is taken as a new one, even if it was acknowledged before the reset.
+The address and data hold registers have no reset and load only when a
+transfer starts, so neither reset changes data that the other side is
+sampling.
 
 The ``clk_smp`` reset is brought into ``clk_cfg`` as data through a two-flop
 synchronizer (reset by ``rst_cfg_n``) and used there as a synchronous clear.
 A ``clk_smp`` reset therefore never changes a ``clk_cfg`` output between two
-``clk_cfg`` edges.
+``clk_cfg`` edges. After its reset the ``clk_smp`` side serves no access until
+it has seen the request low, and it reports this state to ``clk_cfg`` through a
+second two-flop synchronizer. The port therefore needs no least ``rst_smp_n``
+pulse width. A request that is open when a pulse of any length arrives is
+either acknowledged once, with the data of an access completed before the
+reset, or dropped by ``clk_cfg`` and served after the release. The read
+result does not change until ``clk_cfg`` has taken it. A pulse shorter than a
+``clk_cfg`` period that meets no open request can be missed by the
+``clk_cfg`` side, and ``reg_ack``, if it is high, then stays high until you
+lower ``reg_req``.
 
 
 Formats and rounding
@@ -179,11 +191,12 @@ Each channel ``c`` has a frequency word ``CH_FREQ[c]`` and a decimation
 ``CH_DECIM[c]`` (``D`` from 3 to 6, decimation ``R = 2^D``).
 
 NCO
-   The phase is cleared at each dwell start and advances by the frequency word
-   on every valid bus sample, measured or not, so it stays continuous through
-   a freeze. Bus sample ``t`` is mixed with the sine and cosine of the phase
-   before that sample's advance. The 14-bit sine-generator phase is the top 14
-   bits of the 24-bit phase (truncated).
+   The phase is cleared at the end of the start cycle ``d``, so the bus
+   sample of cycle ``d + 1`` is mixed with phase 0. The phase advances by the
+   frequency word on every valid bus sample, measured or not, so it stays
+   continuous through a freeze. Bus sample ``t`` is mixed with the sine and
+   cosine of the phase before that sample's advance. The 14-bit
+   sine-generator phase is the top 14 bits of the 24-bit phase (truncated).
 
 Mixer
    The channel shifts the signal down by the NCO frequency:
@@ -231,9 +244,12 @@ the scan on port A, so the memory starts the next dwell cleared. The scan
 gives the peak bin (the highest bin with a count) and the histogram clip count
 (the sum of the counts of bins from ``HIST_CLIP_BIN`` up, 16-bit saturating).
 
-The memory keeps its contents through a reset. After every ``clk_smp`` reset
-release and after BIST, a 256-cycle sweep writes 0 to every bin, and no dwell
-starts until it is done.
+The memory keeps its contents through a reset, so a sweep writes 0 to all 256
+bins after a ``clk_smp`` reset and after BIST, and no dwell starts until it is
+done. After a ``clk_smp`` reset the sweep runs from the reset on, and
+``STATUS`` bit 1 reads 0 from cycle ``r + 258``, where ``r`` is the cycle that
+the first ``clk_smp`` edge sampling ``rst_smp_n`` high begins. The sweep after
+BIST is timed in the Pointer-AGC interface description (Memory BIST).
 
 
 FFT engine and bin-power averager
@@ -253,9 +269,13 @@ Restart after a step
    step cycle itself still belongs to the frame being captured, and a frame
    that this sample completes is kept. The frame starts again at
    the next measured sample, and the later frames keep their 2,900-sample
-   spacing from this new start. A frame thus never holds samples from two gain
-   settings. This applies to every step inside a dwell (see `Fast attack,
-   settle and freeze`_).
+   spacing from this new start. This applies to every step inside a dwell
+   (see `Fast attack, settle and freeze`_). A step in cycle ``d`` puts the new
+   code on the ``gain_code`` port from cycle ``d + 2``, and the first sample
+   measured after the step was presented at the port in cycle
+   ``d + SETTLE - 1``. A frame thus holds samples of one gain setting when
+   ``SETTLE`` is at least 3 plus the analog settling time and the converter
+   latency, both counted in cycles.
 
 Memory mapping
    The two frame buffers (frame 0 and frame 1) alternate between frames:
@@ -376,9 +396,10 @@ Fast attack, settle and freeze
 ------------------------------
 
 Fast attack lowers the gain by ``FA_STEP`` codes when at least
-``FA_THRESHOLD`` of the last ``FA_WINDOW`` bus cycles held a clip flag. It is
-active in the measure, settle and end-processing phases of every dwell, and
-off while the sequencer is stopped. ``FA_THRESHOLD = 0`` turns it off.
+``FA_THRESHOLD`` of the last ``FA_WINDOW`` bus cycles held a clip flag. It
+decides in the measure and end-processing phases of every dwell, but never
+during a freeze, and it is off while the sequencer is stopped.
+``FA_THRESHOLD = 0`` turns it off.
 
 Timing, in bus cycles:
 
@@ -393,15 +414,17 @@ Timing, in bus cycles:
 * The freeze register is set at the end of cycle ``d`` and reaches every
   measurement flop in cycle ``d + 1``. ``measure`` is low in cycles ``d + 1``
   to ``d + SETTLE``.
-* Every step clears the clip window at the end of cycle ``d``, and clip flags
-  are ignored until the freeze ends, because samples taken before the analog
-  gain has moved still clip.
-* A step made during a freeze restarts it: the freeze then lasts ``SETTLE``
-  cycles from the new step.
+* Every step clears the clip window at the end of cycle ``d``, the flag of
+  cycle ``d`` included. Clip flags are ignored until the freeze ends, because
+  samples taken before the analog gain has moved still clip.
+* A start step made during a fast-attack freeze restarts the freeze, which
+  then lasts the new dwell's ``SETTLE`` cycles from the start step.
 
 The new code is ``max(code - FA_STEP, GAIN_MIN)``. At or below ``GAIN_MIN``
 fast attack makes no step, no strobe and no freeze, and sets a sticky floor
-bit that the next queued report carries. A start step uses the new dwell's
+bit that the next queued report carries. With ``FA_STEP`` = 0 fast attack
+makes no step, no strobe and no freeze, because a decision that leaves the
+code unchanged is never a step. A start step uses the new dwell's
 ``SETTLE``, and a fast-attack step the working copy of the running dwell. A start step and a fast-attack step never share a cycle:
 in the start cycle the fast-attack decision is dropped, and the window is
 cleared by the start step.
@@ -454,13 +477,13 @@ Crest factor
    in power.
 
 Slow loop
-   With ``g`` the gain register as it is in cycle ``e``, before any step made
-   in that cycle: if ``MEAN > TARGET_HIGH`` the next
-   code is ``max(g - SLOW_DOWN, GAIN_MIN)``, if ``MEAN < TARGET_LOW`` it is
-   ``min(g + SLOW_UP, GAIN_MAX)``, and otherwise ``g``. When fast attack has
-   stepped during end processing (cycles ``e`` to ``e + 639``), the start step applies the lower of the slow
-   loop's code and the current code, so a clipping receiver is never turned
-   back up.
+   Let ``g`` be the gain register in cycle ``e``, before any step made in that
+   cycle. If ``MEAN > TARGET_HIGH`` (tested first), the next code is
+   ``max(g - SLOW_DOWN, GAIN_MIN)``. Otherwise, if ``MEAN < TARGET_LOW``, it
+   is ``min(g + SLOW_UP, GAIN_MAX)``, and otherwise it is ``g``. When fast
+   attack has stepped during end processing (cycles ``e`` to ``e + 639``),
+   the start step applies the lower of the slow loop's code and the current
+   code, so the start step never undoes a fast-attack step of end processing.
 
 Blocker search
    The averaged power of bin ``k`` is ``p(k) = sum(k) >> FRAMES``. Bin ``k``
@@ -482,32 +505,41 @@ cycle of the next dwell (or when the sequencer stops). The words are listed in
 ``doc/interface.rst``. The header is assembled in cycle ``e + 639``, so it
 counts a fast-attack step or floor hit of that cycle. The FIFO holds 16 words.
 If fewer than 8 words are free in cycle ``e + 639``, the whole report is
-dropped. Only reads can happen between the two cycles, so a report that is
-kept always fits. The floor bit and the drop count of the header are cleared
-only when a report is queued, so a dropped report leaves them to the next. The header of the next
+dropped. A word transferred at the edge that ends that cycle still counts as
+held. Only reads can happen between the two cycles, so a report that is kept
+always fits. The eight words of a kept report enter the FIFO one a cycle, word
+``i`` in cycle ``e + 640 + i``. ``STATUS[12:8]`` counts a word from the cycle
+after it enters to the cycle of its transfer.
+
+The floor bit and the drop count of the header are cleared only when a report
+is queued, so a dropped report leaves them to the next. The header of the next
 report that is queued gives the number of reports dropped since the previous
 queued one (8-bit saturating), and ``REPORT_DROPS`` counts all drops since the
 reset (16-bit saturating). A ``clk_smp`` reset empties the FIFO.
 
 ``rpt_data`` and ``rpt_valid`` come from flops. A word is transferred in each
 cycle in which ``rpt_valid`` and ``rpt_ready`` are both high at the clock edge.
-A word that the FIFO receives in cycle ``c`` is offered no later than cycle
-``c + 2`` when the FIFO ahead of it is empty.
+Once ``rpt_valid`` is high, ``rpt_valid`` and ``rpt_data`` hold until the word
+is transferred. The next word is offered in the cycle after the transfer when
+the FIFO received it before the cycle of the transfer. A word that the FIFO
+receives in cycle ``c`` is offered no later than cycle ``c + 2`` when the FIFO
+ahead of it is empty.
 
 
 Memory BIST
 -----------
 
-A rising edge on ``bist_start`` starts the test when the sequencer is stopped
-and no histogram sweep or test runs. Otherwise the edge is ignored and nothing
-changes. The test runs March C- on all six memories at once through their BIST
-pins: write 0 upwards; read 0 and write 1 upwards; read 1 and write 0 upwards;
-read 0 and write 1 downwards; read 1 and write 0 downwards; read 0. Writes use
-port A and reads port B, with the background words all zeros and all ones.
-The 256-word memories take part in the addresses below 256 and are idle for
-the rest of each sweep. Both ``MEN`` pins of every macro are held low in the cycle
-before and the cycle after ``BIST_EN`` changes, as the macro's datasheet
-requires.
+A rising edge on ``bist_start`` starts the test when ``RUN`` is 0, the
+sequencer is stopped and no histogram sweep or test runs, judged in the cycle
+that the edge first sampling ``bist_start`` high begins. Otherwise the edge is
+ignored and nothing changes. The test runs March C- on all six memories at once
+through their BIST pins: write 0 upwards; read 0 and write 1 upwards; read 1
+and write 0 upwards; read 0 and write 1 downwards; read 1 and write 0
+downwards; read 0. Writes use port A and reads port B, with the background
+words all zeros and all ones. The 256-word memories take part in the addresses
+below 256 and are idle for the rest of each sweep. Both ``MEN`` pins of every
+macro are held low in the cycle before and the cycle after ``BIST_EN`` changes,
+as the macro's datasheet requires.
 
 ``bist_done`` rises when the test ends and stays high until the next accepted
 start. ``bist_fail[i]`` is 1 when memory ``i`` gave a wrong word. Both are

@@ -578,6 +578,43 @@ of the wideband sum gate tied high in a scratch copy of this database, the
 report failed with 24 bits of ``power_sum`` not frozen. The slack figures and
 that run are in the run record "Freeze coverage of the gated registers".
 
+Unit benches
+------------
+
+Four unit benches under ``tests/unit/`` test the register port, the report
+FIFO, the memory BIST and the decision unit at their own ports. You run them
+all with::
+
+    make unit
+
+The register port bench runs under Verilator for ``CHANNELS`` 1 to 3 and under
+Icarus in four-state logic. Besides the transfers and resets of every kind, it
+makes these sweeps, each of which prints how many placements failed:
+
+* A ``clk_smp`` reset between the fourth and fifth ``clk_smp`` edge of a write
+  of ``SETTLE`` (544 placements). The write must not be acknowledged before it
+  is loaded, and it must land after the release.
+* A ``clk_smp`` pulse of 1 to 3 cycles after an acknowledge with ``reg_req``
+  still held, for a read and a write, with the pins unchanged or already
+  driving another write (780 placements). Each request must get exactly one
+  access and one acknowledge.
+* A read whose acknowledge is on its way to ``clk_cfg`` when a pulse of 3 ns
+  (``clk_cfg`` at 40 MHz) or 150 ns (10 MHz) arrives, at 41 phases of
+  ``clk_smp``. The read result must not change within 1 ns of the ``clk_cfg``
+  edge that loads ``reg_rdata``.
+* A ``clk_smp`` reset with the acknowledge up and ``reg_req`` held (20
+  placements). The request must not be served again.
+
+The decision bench plays a scripted sequence of window counts and sums, and
+ends with dwells at ``FA_STEP`` = 0 in which the window count reaches its
+threshold every 200 cycles. These must make no strobe and no freeze beyond
+the start steps, queue one report for every dwell, and stop at the end of the
+dwell in which ``RUN`` falls.
+
+``make unit-before UNIT_RTL=folder`` runs the same benches on another RTL
+folder. On the RTL of release 1.3 the four sweeps above fail 30, 192, 19 and
+20 placements, and the ``FA_STEP`` = 0 dwells give 163 strobes and no report.
+
 Limits of the bench
 -------------------
 

@@ -5,8 +5,10 @@ CI_DIR := build/ci
 
 .PHONY: ci ci-function ci-early
 
-# Lock, design, bench, coverage and mutants on the RTL
+# Unit benches, then lock, design, bench, coverage and mutants on the RTL
 ci-function:
+	@echo "ci: unit benches"
+	$(MAKE) --no-print-directory unit
 	@echo "ci: signoff on lock, design, bench, coverage and mutants"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/function
 

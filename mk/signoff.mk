@@ -11,6 +11,7 @@ own-checks: gds
 	@echo "signoff: own checks"
 	@status=0; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory unit || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory reports-final || status=1; \
 	$(MAKE) --no-print-directory clock-wiring || status=1; \

@@ -141,7 +141,8 @@ module agc_decision (
   assign fast_armed = (in_dwell | end_busy) & ~freeze;
   assign fast_fire = fast_armed & (work_fa_threshold != 7'd0) & (window_count >= work_fa_threshold);
   assign at_floor = gain_reg <= work_gain_min;
-  assign fast_step = fast_fire & ~at_floor;
+  // A decision that leaves the code unchanged (FA_STEP 0) is no step: no strobe and no freeze.
+  assign fast_step = fast_fire & ~at_floor & (work_fa_step != 6'd0);
   assign floor_reached = fast_fire & at_floor;
   assign fast_lowered = {1'b0, gain_reg} - {1'b0, work_fa_step};
   assign fast_code = (fast_lowered[6] || fast_lowered[5:0] < work_gain_min) ? work_gain_min : fast_lowered[5:0];

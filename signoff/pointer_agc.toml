@@ -81,8 +81,8 @@ reason = "asserted asynchronously, released through the clk_cfg reset synchroniz
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.request_reg", "u_reg_port.ack_level_reg"]
-reason = "four-phase request and acknowledge levels, each through a two-flop synchronizer"
+from = ["u_reg_port.request_reg", "u_reg_port.ack_level_reg", "u_reg_port.armed_reg"]
+reason = "four-phase request and acknowledge levels, and the sample side's readiness after its reset, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -92,4 +92,4 @@ reason = "held from the request until the acknowledge, and loaded into clk_smp o
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.result[*]_reg"]
-reason = "read data is held in clk_smp before the acknowledge rises and captured in clk_cfg only when the synchronized acknowledge rises"
+reason = "read data is loaded in clk_smp before the acknowledge rises and is not loaded again until clk_smp has seen the request fall, also across a clk_smp reset, and clk_cfg captures it only when the synchronized acknowledge rises"

@@ -155,6 +155,18 @@ module decision_tb;
   localparam int Q2 = E2 + 640;         // RUN is 0, report queued, stop
   localparam int D3 = Q2 + 61;          // RUN is set again in D3 - 1
   localparam int LAST = D3 + 100;
+  // FA_STEP 0 dwells after a reset: GAIN_INIT 40, GAIN_MIN 0, SETTLE 4, N = 1,
+  // DWELL_LENGTH 0, and the fast-attack threshold of 1 reached every 200
+  // cycles. Fast attack makes no step, so a dwell takes 4 + 3412 cycles and
+  // 640 of end processing. RUN falls 30,000 cycles after it rose, during
+  // dwell 7, which still ends and queues its report.
+  localparam int R4 = LAST + 10;        // reset in cycles R4 to R4 + 2
+  localparam int D4 = R4 + 11;          // RUN rises in D4 - 1
+  localparam int P4 = 4 + 3412 + 640;   // start to start
+  localparam int STOP4 = D4 - 1 + 30000;
+  localparam int DWELLS4 = 8;
+  localparam int Q4 = D4 + DWELLS4 * P4; // last report queued, sequencer stops
+  localparam int LAST4 = Q4 + 100;
 
   int cycle = 0;
   int errors = 0;
@@ -227,12 +239,12 @@ module decision_tb;
   always @(posedge clk) begin
     int c;
     c = cycle + 1;
-    rst_n <= (c >= 3);
+    rst_n <= (c >= 3) && !in_range(c, R4, R4 + 2);
     sweep_busy <= (c < 300);
     bist_busy <= 1'b0;
-    cfg_run <= (c >= 10 && c < 11600) || c >= D3 - 1;
+    cfg_run <= (c >= 10 && c < 11600) || in_range(c, D3 - 1, R4 - 1) || in_range(c, D4 - 1, STOP4 - 1);
     bus_valid <= !in_range(c, GAP1, GAP1 + 49);
-    fifo_free <= (c == D2) ? 5'd7 : 5'd16;
+    fifo_free <= (c == D2 - 1) ? 5'd7 : 5'd16;
 
     // Configuration as written during the previous dwell
     cfg_gain_init <= 6'd32;
@@ -261,12 +273,26 @@ module decision_tb;
       cfg_fa_step <= 6'd2;
     end
 
+    // Configuration of the FA_STEP 0 dwells
+    if (c >= R4) begin
+      cfg_dwell_length <= 24'd0;
+      cfg_frames <= 3'd0;
+      cfg_settle <= 16'd4;
+      cfg_gain_init <= 6'd40;
+      cfg_gain_min <= 6'd0;
+      cfg_gain_max <= 6'd63;
+      cfg_slow_up <= 6'd1;
+      cfg_slow_down <= 6'd1;
+      cfg_fa_step <= 6'd0;
+      cfg_fa_threshold <= 7'd1;
+    end
+
     // Scripted window counts, some of them in cycles that must drop them
     // The wideband unit empties its window one cycle after a fast-attack
     // step, so X0 + 1 still shows the count that caused the step.
     case (c)
       X0, X0 + 1, X0 + 4, L0, Y1, Z1, A2, B2, W2, W2 + 3, W2 + 20, D2, Q2, Q2 + 10: window_count <= 7'd4;
-      default: window_count <= 7'd0;
+      default: window_count <= (c > R4 && (c - R4) % 200 == 0) ? 7'd1 : 7'd0;
     endcase
 
     // Measurement sums, cleared by the start step as the units do
@@ -394,7 +420,7 @@ module decision_tb;
   end
 
   always @(negedge clk) begin
-    if (cycle >= 4) begin
+    if (cycle >= 4 && cycle <= LAST) begin
       // Start steps, window clears and scans
       expect_equal("start_pulse", start_pulse, cycle == D0 || cycle == D1 || cycle == D2 || cycle == D3);
       expect_equal("window_clear", window_clear,
@@ -536,11 +562,82 @@ module decision_tb;
       expect_equal("r2 w5", report_words[13], {24'd0, 40'h0C});
       expect_equal("r2 w6", report_words[14], {9'd256, 23'd700000, 32'd0});
       expect_equal("r2 w7", report_words[15], 64'd0);
+    end
+  end
 
+  // Expected phases of the FA_STEP 0 dwells
+  function automatic int phase4(input int c);
+    return (c - D4) % P4;
+  endfunction
+
+  function automatic bit start4(input int c);
+    return c >= D4 && c < Q4 && phase4(c) == 0;
+  endfunction
+
+  function automatic bit freeze4(input int c);
+    return c > D4 && c <= Q4 && in_range(phase4(c), 1, 4);
+  endfunction
+
+  function automatic bit measure4(input int c);
+    return c > D4 && c <= Q4 && in_range(phase4(c), 5, 4 + 3412);
+  endfunction
+
+  function automatic bit push4(input int c);
+    return c >= D4 + P4 && c < Q4 + 8 && phase4(c) < 8;
+  endfunction
+
+  // Check the FA_STEP 0 dwells every cycle
+  int strobes4 = 0;
+  int pushes4 = 0;
+  int measured4 = 0;
+
+  always @(negedge clk) begin
+    if (cycle > R4 + 3 && cycle <= LAST4) begin
+      expect_equal("FA_STEP 0 start_pulse", start_pulse, start4(cycle));
+      expect_equal("FA_STEP 0 window_clear", window_clear, start4(cycle));
+      expect_equal("FA_STEP 0 freeze", freeze, freeze4(cycle));
+      expect_equal("FA_STEP 0 measure", measure, measure4(cycle));
+      expect_equal("FA_STEP 0 gain_strobe", gain_strobe, start4(cycle - 2));
+      expect_equal("FA_STEP 0 push", push, push4(cycle));
+      expect_equal("FA_STEP 0 running", status_running, in_range(cycle, D4, Q4));
+
+      // Start codes: GAIN_INIT, then one SLOW_UP a dwell, because the mean power is 0
+      if (gain_strobe) begin
+        expect_equal("FA_STEP 0 strobe code", gain_code, 40 + strobes4);
+        strobes4++;
+      end
+
+      // Sample count of each report
+      if (push) begin
+        if (pushes4 % 8 == 1)
+          expect_equal("FA_STEP 0 report samples", push_data[23:0], 3412);
+        pushes4++;
+      end
+      if (measure && bus_valid)
+        measured4++;
+    end
+
+    if (cycle == D4)
+      $display("decision_tb: FA_STEP 0 dwells start in cycle %0d", cycle);
+    if (cycle == STOP4)
+      $display("decision_tb: RUN falls in cycle %0d", cycle);
+    if (cycle == Q4 + 1 && status_running)
+      $display("decision_tb: sequencer still running in cycle %0d", cycle);
+    if (cycle == Q4 + 1 && !status_running)
+      $display("decision_tb: sequencer stopped in cycle %0d", cycle);
+
+    if (cycle == LAST4) begin
+      $display("decision_tb: FA_STEP 0 dwells gave %0d strobes, %0d report words and %0d measured samples",
+               strobes4, pushes4, measured4);
+      expect_equal("FA_STEP 0 strobes", strobes4, DWELLS4);
+      expect_equal("FA_STEP 0 pushes", pushes4, 8 * DWELLS4);
+      expect_equal("FA_STEP 0 measured samples", measured4, 3412 * DWELLS4);
+
+      $display("decision_tb: %0d checks, %0d errors", checks, errors);
       if (errors == 0)
-        $display("decision_tb: PASS (%0d checks)", checks);
+        $display("BENCH PASS");
       else
-        $display("decision_tb: FAIL (%0d of %0d checks)", errors, checks);
+        $display("BENCH FAIL");
       $finish;
     end
   end

@@ -9,6 +9,9 @@ module reg_port_tb #(
   localparam real SMP_HALF = 4.069;
   localparam real CFG_HALF = 12.5;
 
+  // clk_cfg runs at 40 MHz except where a sweep slows it
+  real cfg_half = CFG_HALF;
+
   // pins
   logic        clk_smp = 1'b0;
   logic        clk_cfg = 1'b0;
@@ -41,6 +44,7 @@ module reg_port_tb #(
   logic [7:0]  access_addr;
   logic [31:0] access_wdata;
   logic [31:0] access_rdata;
+  logic [15:0] settle;
 
   int errors = 0;
   int checks = 0;
@@ -48,8 +52,26 @@ module reg_port_tb #(
   int writes_seen = 0;
   int writes_unseen = 0;
 
-  always #(SMP_HALF) clk_smp = ~clk_smp;
-  always #(CFG_HALF) clk_cfg = ~clk_cfg;
+  always #(cfg_half) clk_cfg = ~clk_cfg;
+
+  // A pending alignment stretches a low phase of clk_smp, so that its next rising edge comes
+  // smp_phase after a clk_cfg edge. No low phase is shorter than SMP_HALF.
+  bit  smp_align = 1'b0;
+  real smp_phase = 0.0;
+
+  initial begin
+    forever begin
+      #(SMP_HALF);
+      if (smp_align) begin
+        @(posedge clk_cfg);
+        #(smp_phase);
+        smp_align = 1'b0;
+      end
+      clk_smp = 1'b1;
+      #(SMP_HALF);
+      clk_smp = 1'b0;
+    end
+  end
 
   agc_reset_sync u_smp_reset (
     .clk       (clk_smp),
@@ -97,7 +119,7 @@ module reg_port_tb #(
     .cfg_run             (),
     .cfg_dwell_length    (),
     .cfg_frames          (),
-    .cfg_settle          (),
+    .cfg_settle          (settle),
     .cfg_gain_init       (),
     .cfg_gain_min        (),
     .cfg_gain_max        (),
@@ -125,6 +147,11 @@ module reg_port_tb #(
     .bist_fail           (bist_fail),
     .fft_cycles          (fft_cycles)
   );
+
+  localparam logic [7:0] ADDR_DWELL_LENGTH = 8'h03;
+  localparam logic [7:0] ADDR_SETTLE = 8'h05;
+  localparam logic [7:0] ADDR_NOTCH_THRESHOLD = 8'h0D;
+  localparam logic [7:0] ADDR_HIST_CLIP_BIN = 8'h0E;
 
   // register map: address, writable bits, reset value
   localparam int RW_COUNT = 14 + 2 * CHANNELS;
@@ -202,13 +229,22 @@ module reg_port_tb #(
     reg_req = 1'b1;
   endtask
 
-  // one whole four-phase transfer, the request held until acknowledged
-  task automatic transfer(input logic write, input logic [7:0] addr, input logic [31:0] data,
-                          output logic [31:0] rdata);
-    int cycles;
+  // Raise a request and align clk_smp, so that its first rising edge after the clk_cfg edge that
+  // takes the request comes phase ns after that edge
+  task automatic request_at_phase(input logic write, input logic [7:0] addr, input logic [31:0] data,
+                                  input real phase, output realtime taken_at);
     host_acked = 1'b0;
     @(negedge clk_cfg);
+    smp_phase = phase;
+    smp_align = 1'b1;
     drive_request(write, addr, data);
+    @(posedge clk_cfg);
+    taken_at = $realtime;
+  endtask
+
+  // wait for the acknowledge, lower the request and wait for the drop
+  task automatic await_acknowledge(input logic [7:0] addr, output logic [31:0] rdata);
+    int cycles;
     cycles = 0;
     do begin
       @(negedge clk_cfg);
@@ -231,6 +267,15 @@ module reg_port_tb #(
         break;
       end
     end while (reg_ack);
+  endtask
+
+  // one whole four-phase transfer, the request held until acknowledged
+  task automatic transfer(input logic write, input logic [7:0] addr, input logic [31:0] data,
+                          output logic [31:0] rdata);
+    host_acked = 1'b0;
+    @(negedge clk_cfg);
+    drive_request(write, addr, data);
+    await_acknowledge(addr, rdata);
   endtask
 
   task automatic write_reg(input logic [7:0] addr, input logic [31:0] data);
@@ -275,7 +320,7 @@ module reg_port_tb #(
     if (reg_ack) begin
       check(reg_req === 1'b1, "acknowledge without a request");
       check(rst_cfg_n === 1'b1, "acknowledge during a clk_cfg reset");
-      check(rst_smp_n === 1'b1 || $realtime - smp_reset_since < 2.0 * 2 * CFG_HALF,
+      check(rst_smp_n === 1'b1 || $realtime - smp_reset_since < 2.0 * 2 * cfg_half,
             "acknowledge during a clk_smp reset");
     end
   end
@@ -309,6 +354,24 @@ module reg_port_tb #(
     if (access_strobe) begin
       accesses++;
     end
+  end
+
+  // log the acknowledges, with SETTLE as it is when each one rises
+  int          ack_rises = 0;
+  realtime     ack_rose_at;
+  logic [15:0] settle_at_ack;
+
+  always @(posedge reg_ack) begin
+    ack_rises++;
+    ack_rose_at = $realtime;
+    settle_at_ack = settle;
+  end
+
+  // log the changes of the clk_smp read result that clk_cfg takes into reg_rdata
+  realtime result_changes[$];
+
+  always @(u_reg_port.result) begin
+    result_changes.push_back($realtime);
   end
 
   task automatic reset_both();
@@ -349,8 +412,8 @@ module reg_port_tb #(
           @(negedge reg_ack);
           if (reg_req) begin
             ack_falls_timed++;
-            check($realtime - asserted_at > 2.0 * 2 * CFG_HALF - 0.01 &&
-                  $realtime - asserted_at <= 3.0 * 2 * CFG_HALF + 0.01,
+            check($realtime - asserted_at > 2.0 * 2 * cfg_half - 0.01 &&
+                  $realtime - asserted_at <= 3.0 * 2 * cfg_half + 0.01,
                   $sformatf("reg_ack fell %0.1f ns after the clk_smp reset", $realtime - asserted_at));
           end
         end
@@ -362,7 +425,7 @@ module reg_port_tb #(
     shadow_reset();
     if (!acked_before) begin
       // A request still held when the clk_cfg side sees the reset is served after the release.
-      if (!(host_acked && host_ack_time < asserted_at + 3.0 * 2 * CFG_HALF)) begin
+      if (!(host_acked && host_ack_time < asserted_at + 3.0 * 2 * cfg_half)) begin
         check(accesses > accesses_at_release, "held request not served after the clk_smp reset");
       end
       if (write && accesses > accesses_at_release) begin
@@ -379,41 +442,45 @@ module reg_port_tb #(
   // clk_smp reset while the acknowledge is up and the host still holds the request
   task automatic smp_reset_after_ack(input logic write, input logic [7:0] addr, input logic [31:0] data,
                                      input real offset);
-    realtime asserted_at;
-    int      k;
-    int      cycles;
+    realtime     asserted_at;
+    int          k;
+    int          acks;
+    int          accesses_acked;
+    logic [31:0] value;
 
     k = map_index(addr);
+    acks = ack_rises;
     @(negedge clk_cfg);
     drive_request(write, addr, data);
     wait (reg_ack);
     @(negedge clk_cfg);
+    accesses_acked = accesses;
     #(offset);
     rst_smp_n = 1'b0;
     asserted_at = $realtime;
     @(negedge reg_ack);
     ack_falls_timed++;
-    check($realtime - asserted_at > 2.0 * 2 * CFG_HALF - 0.01 &&
-          $realtime - asserted_at <= 3.0 * 2 * CFG_HALF + 0.01,
+    check($realtime - asserted_at > 2.0 * 2 * cfg_half - 0.01 &&
+          $realtime - asserted_at <= 3.0 * 2 * cfg_half + 0.01,
           $sformatf("reg_ack fell %0.1f ns after the clk_smp reset", $realtime - asserted_at));
     #100;
     rst_smp_n = 1'b1;
     shadow_reset();
 
-    // the held request is served again, now on the reset values
-    cycles = 0;
-    while (!reg_ack && cycles < 200) begin
-      @(negedge clk_cfg);
-      cycles++;
-    end
-    check(reg_ack === 1'b1, "held request not served after the clk_smp reset");
-    if (write) begin
-      shadow_write(addr, data);
-    end else begin
-      check(reg_rdata === map_reset[k], $sformatf("read after the clk_smp reset gave 0x%08x", reg_rdata));
-    end
+    // keep the acknowledged request high for long enough to be served twice
+    repeat (40) @(negedge clk_cfg);
+    check(ack_rises == acks + 1, "acknowledged request acknowledged again after the clk_smp reset");
+    check(accesses == accesses_acked, "acknowledged request served again after the clk_smp reset");
+
+    // lower it, then the next request is served as usual
     reg_req = 1'b0;
-    wait (!reg_ack);
+    repeat (4) @(negedge clk_cfg);
+    if (write) begin
+      write_reg(addr, data);
+    end else begin
+      read_reg(addr, value);
+      check(value === map_reset[k], $sformatf("read after the clk_smp reset gave 0x%08x", value));
+    end
     #100;
   endtask
 
@@ -467,6 +534,191 @@ module reg_port_tb #(
       end
     end
     #100;
+  endtask
+
+  // clk_smp reset after the edge that registers a write's select and before the edge that loads it
+  task automatic smp_reset_before_load(input real phase, input real placement, input real length);
+    realtime     taken_at;
+    logic [31:0] unused;
+    logic [31:0] value;
+    int          acks;
+
+    write_reg(ADDR_SETTLE, 32'h1111);
+    repeat (4) @(negedge clk_cfg);
+    acks = ack_rises;
+    fork
+      begin
+        request_at_phase(1'b1, ADDR_SETTLE, 32'h2222, phase, taken_at);
+        await_acknowledge(ADDR_SETTLE, unused);
+      end
+      begin
+        wait (reg_req);
+        @(posedge clk_cfg);
+        repeat (4) @(posedge clk_smp);
+        #(placement);
+        rst_smp_n = 1'b0;
+        #(length);
+        rst_smp_n = 1'b1;
+      end
+    join
+    shadow_reset();
+    shadow_write(ADDR_SETTLE, 32'h2222);
+    check(ack_rises == acks + 1, $sformatf("write of SETTLE acknowledged %0d times", ack_rises - acks));
+    check(settle_at_ack === 16'h2222,
+          $sformatf("write of SETTLE acknowledged while SETTLE held 0x%04x", settle_at_ack));
+
+    repeat (300) @(posedge clk_smp);
+    read_reg(ADDR_SETTLE, value);
+    check(value === 32'h2222, $sformatf("SETTLE reads 0x%08x after a write cut by a clk_smp reset", value));
+  endtask
+
+  // Short clk_smp reset just after an acknowledge, with the request still held. The host may
+  // already drive its next access on the other pins (change_pins).
+  task automatic smp_pulse_after_ack(input bit read_first, input bit change_pins, input real offset,
+                                     input int pulse_cycles, input int hold);
+    logic [31:0] value;
+    int          acks;
+    int          accesses_acked;
+    int          cycles;
+
+    write_reg(ADDR_DWELL_LENGTH, 32'h0012_3456);
+    write_reg(ADDR_SETTLE, 32'h40);
+    repeat (4) @(negedge clk_cfg);
+    acks = ack_rises;
+
+    // acknowledged access, then the pulse at offset ns after the edge that raised reg_ack
+    @(negedge clk_cfg);
+    if (read_first) begin
+      drive_request(1'b0, ADDR_DWELL_LENGTH, 32'hDEAD_BEEF);
+    end else begin
+      drive_request(1'b1, ADDR_SETTLE, 32'h40);
+    end
+    @(posedge reg_ack);
+    fork
+      begin
+        #(offset);
+        rst_smp_n = 1'b0;
+        #(2 * SMP_HALF * pulse_cycles);
+        rst_smp_n = 1'b1;
+      end
+      begin
+        @(negedge clk_cfg);
+        value = reg_rdata;
+        accesses_acked = accesses;
+        if (change_pins) begin
+          reg_write = 1'b1;
+          reg_addr = ADDR_HIST_CLIP_BIN;
+          reg_wdata = 32'h5A;
+        end
+        repeat (hold) @(negedge clk_cfg);
+        reg_req = 1'b0;
+      end
+    join
+    shadow_reset();
+    if (read_first) begin
+      check(value === 32'h0012_3456, $sformatf("DWELL_LENGTH read before a clk_smp reset gave 0x%08x", value));
+    end
+
+    // wait for the drop, then make the next transfer
+    cycles = 0;
+    while (reg_ack && cycles < 50) begin
+      @(negedge clk_cfg);
+      cycles++;
+    end
+    check(!reg_ack, "acknowledge stays high after the request fell");
+    if (read_first) begin
+      write_reg(ADDR_SETTLE, 32'h3333);
+    end else begin
+      read_reg(ADDR_DWELL_LENGTH, value);
+      check(value === map_reset[map_index(ADDR_DWELL_LENGTH)],
+            $sformatf("DWELL_LENGTH reads 0x%08x after a clk_smp reset", value));
+    end
+
+    // one access and one acknowledge for each request
+    repeat (20) @(negedge clk_cfg);
+    check(ack_rises == acks + 2, $sformatf("%0d acknowledges for two requests", ack_rises - acks));
+    check(accesses == accesses_acked + 1,
+          $sformatf("%0d accesses after the acknowledge, one expected", accesses - accesses_acked));
+    read_reg(ADDR_HIST_CLIP_BIN, value);
+    check(value === shadow[map_index(ADDR_HIST_CLIP_BIN)], $sformatf("HIST_CLIP_BIN reads 0x%08x", value));
+    read_reg(ADDR_SETTLE, value);
+    check(value === shadow[map_index(ADDR_SETTLE)], $sformatf("SETTLE reads 0x%08x", value));
+  endtask
+
+  // Read whose acknowledge is on its way to clk_cfg when a clk_smp reset comes. The word that
+  // clk_cfg takes must not move within STEADY ns of the edge that takes it.
+  localparam real STEADY = 1.0;
+
+  task automatic read_across_smp_pulse(input real phase, input real pulse);
+    realtime     taken_at;
+    realtime     first_stage_delay;
+    realtime     load_at;
+    realtime     distance;
+    realtime     nearest;
+    logic [31:0] value;
+
+    // Time the read alone. reg_ack rises two clk_cfg edges after the edge at which the first
+    // stage of the acknowledge synchronizer takes the acknowledge.
+    write_reg(ADDR_NOTCH_THRESHOLD, 32'hFFFF_FFFF);
+    repeat (4) @(negedge clk_cfg);
+    request_at_phase(1'b0, ADDR_NOTCH_THRESHOLD, 32'h0, phase, taken_at);
+    await_acknowledge(ADDR_NOTCH_THRESHOLD, value);
+    first_stage_delay = ack_rose_at - taken_at - 2 * 2 * cfg_half;
+    repeat (4) @(negedge clk_cfg);
+
+    // repeat it with the reset pulse 2 ns after that edge
+    result_changes.delete();
+    fork
+      begin
+        request_at_phase(1'b0, ADDR_NOTCH_THRESHOLD, 32'h0, phase, taken_at);
+        await_acknowledge(ADDR_NOTCH_THRESHOLD, value);
+      end
+      begin
+        wait (reg_req);
+        @(posedge clk_cfg);
+        #(first_stage_delay + 2.0);
+        rst_smp_n = 1'b0;
+        #(pulse);
+        rst_smp_n = 1'b1;
+      end
+    join
+    load_at = ack_rose_at;
+    shadow_reset();
+
+    // find the result change nearest to the load edge
+    nearest = 1.0e6;
+    foreach (result_changes[i]) begin
+      distance = result_changes[i] - load_at;
+      if ((distance < 0 ? -distance : distance) < (nearest < 0 ? -nearest : nearest)) begin
+        nearest = distance;
+      end
+    end
+    check(nearest > STEADY || nearest < -STEADY,
+          $sformatf("read result moved %0.3f ns from the clk_cfg edge that loads reg_rdata", nearest));
+    check(value === 32'hFFFF_FFFF || value === map_reset[map_index(ADDR_NOTCH_THRESHOLD)],
+          $sformatf("read across a clk_smp reset gave 0x%08x", value));
+  endtask
+
+  // count the placements of a sweep and those with an error
+  int placements;
+  int placements_failed;
+  int errors_before;
+
+  task automatic sweep_start(input string title);
+    $display("reg_port_tb: %s", title);
+    placements = 0;
+    placements_failed = 0;
+  endtask
+
+  task automatic sweep_count();
+    placements++;
+    if (errors != errors_before) begin
+      placements_failed++;
+    end
+  endtask
+
+  task automatic sweep_report(input string what);
+    $display("reg_port_tb: %s: %0d placements, %0d failed", what, placements, placements_failed);
   endtask
 
   logic [31:0] value;
@@ -540,12 +792,15 @@ module reg_port_tb #(
       check_all_registers($sformatf("clk_smp reset step %0d", step));
     end
 
-    $display("reg_port_tb: clk_smp reset with the acknowledge up");
+    sweep_start("clk_smp reset with the acknowledge up");
     for (int step = 0; step < 20; step++) begin
+      errors_before = errors;
       write_reg(map_addr[1 + step % 12], $urandom);
       smp_reset_after_ack(1'(step % 2), map_addr[1 + step % 12], $urandom, 1.3 * step);
       check_all_registers($sformatf("acknowledged reset step %0d", step));
+      sweep_count();
     end
+    sweep_report("acknowledged request held across a clk_smp reset");
 
     $display("reg_port_tb: clk_cfg reset during a handshake, request held");
     for (int step = 0; step < 30; step++) begin
@@ -590,6 +845,57 @@ module reg_port_tb #(
     shadow_reset();
     shadow_write(8'h05, 32'h0000_0ABC);
     check_all_registers("request held across a clk_smp reset");
+
+    sweep_start("clk_smp reset between the fourth and fifth clk_smp edge of a write");
+    for (int j = 0; j < 17; j++) begin
+      for (int n = 0; n < 2; n++) begin
+        for (int i = 0; i < 16; i++) begin
+          errors_before = errors;
+          smp_reset_before_load(0.1 + 0.5 * j, 0.25 + 0.5 * i, (n == 0) ? 4 * SMP_HALF : 8 * CFG_HALF);
+          sweep_count();
+        end
+      end
+    end
+    sweep_report("write cut before its load");
+    check_all_registers("after the writes cut before their load");
+
+    sweep_start("clk_smp pulse after an acknowledge, request still held");
+    for (int read_first = 0; read_first < 2; read_first++) begin
+      for (int change_pins = 0; change_pins < 2; change_pins++) begin
+        for (int hold = 1; hold <= 5; hold++) begin
+          for (int pulse_cycles = 1; pulse_cycles <= 3; pulse_cycles++) begin
+            for (int i = 0; i < 13; i++) begin
+              errors_before = errors;
+              smp_pulse_after_ack(1'(read_first), 1'(change_pins), 0.5 + 2.0 * i, pulse_cycles, hold);
+              sweep_count();
+            end
+          end
+        end
+      end
+    end
+    sweep_report("held request after a clk_smp pulse");
+    check_all_registers("after the pulses behind an acknowledge");
+
+    sweep_start("clk_smp pulse while a read's acknowledge crosses, clk_smp phase stepped");
+    for (int slow = 0; slow < 2; slow++) begin
+      cfg_half = (slow == 1) ? 4 * CFG_HALF : CFG_HALF;
+      repeat (4) @(negedge clk_cfg);
+      placements = 0;
+      placements_failed = 0;
+      for (int j = 0; j < 41; j++) begin
+        errors_before = errors;
+        read_across_smp_pulse(0.1 + 0.2 * j, (slow == 1) ? 150.0 : 3.0);
+        sweep_count();
+      end
+      if (slow == 1) begin
+        sweep_report("read at 10 MHz, 150 ns pulse");
+      end else begin
+        sweep_report("read at 40 MHz, 3 ns pulse");
+      end
+    end
+    cfg_half = CFG_HALF;
+    repeat (4) @(negedge clk_cfg);
+    check_all_registers("after the reads across a clk_smp pulse");
 
     $display("reg_port_tb: %0d acknowledge drops timed, %0d abandoned writes seen and %0d unseen by clk_smp",
              ack_falls_timed, writes_seen, writes_unseen);

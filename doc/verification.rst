@@ -359,6 +359,17 @@ closed, so neither changes a port in the runs. Both are proved below and are
 part of ``make mutant-proofs``. The release run ``release_1_2`` on that RTL
 caught the same 28 of 30 and 18 of 20, with the same four survivors.
 
+The repair of the register port and of fast attack (commit ``f3e16de``) moved
+the draw again. A mutant check of sign-off (``--only mutants``) on that RTL
+caught 28 of 30 mutants and 18 of 20 control mutants, with survivors 27, 32,
+90 and 101. Mutant 28 is no longer drawn, and its proof is kept. Survivor 32
+removes the reset of ``fast_in_end`` in ``rtl/agc_decision.sv``. The flop only
+chooses the start code of a dwell that follows another, and the first start
+step after a reset is always a first dwell, which takes ``GAIN_INIT`` and
+clears the flop. It therefore changes no port, but this is not proved: a
+property-directed proof on a miter of the whole decision unit ran past 600 s
+without a result.
+
 ========  ====================================  =================================  ===============================
 Survivor  Place                                 Mutation                           Verdict
 ========  ====================================  =================================  ===============================
@@ -398,11 +409,12 @@ Survivor 94
    ===================================  ======  =======  ==============================================
 
 Survivor 28
-   A ``clk_smp`` reset holds ``access_strobe`` and ``ack_level`` at 0, and the
-   reset synchronizer keeps the reset for at least two ``clk_smp`` edges. At
-   the first of them the unreset second stage takes the cleared first stage.
-   Before that it can only reload the access fields, and every transfer loads
-   them again before its strobe. The proof runs on a miter of the two reset
+   While the ``clk_smp`` reset lasts, ``armed``, ``access_strobe`` and
+   ``ack_level`` are 0, so no logic reads ``request_seen``. The reset
+   synchronizer keeps the reset for at least two ``clk_smp`` edges, and at the
+   first of them the unreset second stage takes the cleared first stage. After
+   the release ``armed`` waits two more edges before it reads the
+   synchronizer. The proof runs on a miter of the two reset
    synchronizers, the register port and the register file (one channel, as the
    top is built), original against mutant, with free clocks, resets, requests
    and status inputs from a start of zeros. Only ``u_request_sync`` gets the

@@ -28,8 +28,8 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 
 # Clock trees are built, and port budgets count from the register nearest the mean clock arrival
 set_propagated_clock [all_clocks]
-set sample [list -clock clk_smp -reference_pin [get_pins {gen_channel\[0\].u_channel.u_cic.integrator_high\[15\]_reg/CLK}]]
-set config [list -clock clk_cfg -reference_pin [get_pins {u_reg_port.hold_wdata\[19\]_reg/CLK}]]
+set sample [list -clock clk_smp -reference_pin [get_pins {u_decision.u_search.power_prev\[12\]_reg/CLK}]]
+set config [list -clock clk_cfg -reference_pin [get_pins {u_reg_port.hold_wdata\[10\]_reg/CLK}]]
 
 # Sample stream, west
 set_input_delay {*}$sample -max 3.3 [get_ports {smp_data[*] smp_valid}]
@@ -84,8 +84,8 @@ set_max_delay 8.138 -ignore_clock_latency -from [get_ports rst_smp_n]
 set_max_delay 25.0 -ignore_clock_latency -from [get_ports rst_cfg_n]
 set_false_path -hold -from [get_ports {rst_smp_n rst_cfg_n}]
 
-# The clocks are asynchronous. The request and acknowledge cross through two-flop
-# synchronizers, and address, write data and read data are held stable for the whole
+# The clocks are asynchronous. The request, the acknowledge and the sample side's
+# readiness cross through two-flop synchronizers, and address, write data and read data are held stable for the whole
 # handshake. Bound every crossing to one sample period instead of a full cut, and drop
 # its hold check, which has no meaning between unrelated clocks.
 set_max_delay 8.138 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_smp]

@@ -18,12 +18,12 @@ SYNC_UNRESET = (
 )
 
 PORT_EDITS = [
-    (117, "agc_sync u_request_sync (", "agc_sync_mutant u_request_sync ("),
+    (147, "agc_sync u_request_sync (", "agc_sync_mutant u_request_sync ("),
 ]
 
 # Losing the hold term of ack_level makes the request synchronizer's reset visible
 PORT_BROKEN = [
-    (133, "ack_level <= access_strobe | (ack_level & request_seen);", "ack_level <= access_strobe;"),
+    (183, "ack_level <= access_done | (ack_level & request_seen);", "ack_level <= access_done;"),
 ]
 
 SEARCH_EDITS = [

@@ -78,3 +78,6 @@ held_fresh_trial,2026-12-22,065401c+,5_3_route_repair,,,,,20,,"release_1_2's 5_2
 held_fresh_trial8,2026-12-22,065401c+,5_3_route_repair,,,,,0,,"as held_fresh_trial with -droute_end_iter 8 (4 threads): 0 markers at iteration 3, where the router stopped; not committed"
 held_sessions_candidate,2026-12-22,ebaf056,6_final,0.130,0.000,0.050,0,0,,"release_1_2's stages to 5_2_route copied into a clone of 3ea2712 with the flow change of ebaf056 (the same but for two comments), the routed stages in sessions of their own (make gds views THREADS=14, 1672 s): routed repair 710 s (1029 in release_1_2), 0 markers inside held clock nets and 0 router violations after 4 passes without a cap, one round of antenna diodes; ECO 326 s (1036), 8 buffers on 3 nets, 11 nets routed again, 0 violations; final slow setup +0.130 hold +0.180, fast setup +2.630 hold +0.050, as in release_1_2; view check PASS; its views committed in ebaf056"
 release_1_3,2026-12-22,ebaf056,signoff,0.394,0.000,0.064,0,0,1349901,"make signoff THREADS=14 SIGNOFF_ARGS=--record in a fresh clone with an empty build/ (6867 s): SIGNOFF PASS with 30 checks and every own check passing; held routings in sessions of their own: 0 markers inside held clock nets, 4 router passes without a cap, routed repair 654 s and ECO 273 s; workload power 44.365 mW, clock network 7.598 mW; clock wiring 0 touched after detailed routing; own clock report 2.138 ns insertion and 0.397 ns skew; clock-pin slew 78.0 ps; 9 of 9 views equal; IR 0.072%; release bars (--release -j 14) SIGNOFF PASS 31 passed in 811 s"
+port_repair_candidate,2026-12-23,f3e16de,6_final,0.200,0.000,0.050,0,0,,"make views THREADS=14 on the working tree of f3e16de with an empty build/: every stage from synthesis; global route slow setup -0.720 ns; 0 router violations; routed repair 0 markers inside held clock nets; ECO 11 buffers on 5 nets, 16 nets routed again; final slow setup +0.200 hold +0.200, fast setup +2.550 hold +0.050; 1524 clock nets, own clock report 2.248 ns insertion and 0.459 ns skew; view check PASS; its views committed in 8b0d934"
+clean_1_4_cache,2026-12-23,8b0d934,signoff,0.374,0.000,0.071,0,0,1352928,"make signoff THREADS=14 SIGNOFF_ARGS=--record in a fresh clone outside the project's folder with an empty build/ (4080 s): SIGNOFF PASS 29 passed with lock not applicable (no locked limits beside the clone), every own check passing; figures as release_1_4; not the release"
+release_1_4,2026-12-23,8b0d934,signoff,0.374,0.000,0.071,0,0,1352928,"make signoff THREADS=14 SIGNOFF_ARGS=--record in a fresh clone with an empty build/ (4010 s): SIGNOFF PASS with 30 checks and every own check passing; workload power 44.438 mW, clock network 7.739 mW over 1530 drivers; clock wiring 0 touched after detailed routing on 1524 clock nets; own clock report 2.248 ns insertion and 0.459 ns skew; clock-pin slew 74.5 ps; 9 of 9 views equal; IR 0.064%; 28/30 and 18/20 mutants; release bars (--release -j 14) SIGNOFF PASS 31 passed in 469 s, its DRC without the kit's extra rules (over 10,000 cells)"

@@ -10,64 +10,67 @@ after the sample, and all measurement freezes while the analog gain settles.
 It is hardened as one flat IHP SG13G2 block, `pointer_agc`, with six two-port
 SRAM macros.
 
-![Routed pointer_agc of release 1.3, 1,962 x 1,240 um, written with the GDS (flow/stream_gds.py) in run release_1_3](runs/routed_1_3.png)
+![Routed pointer_agc of release 1.4, 1,962 x 1,240 um, written with the GDS (flow/stream_gds.py) in run release_1_4](runs/routed_1_4.png)
 
-**Sign-off status:** release 1.3 is signed off. One `make signoff
-THREADS=14 SIGNOFF_ARGS=--record` in a fresh clone of commit `ebaf056` with an
+**Sign-off status:** release 1.4 is signed off. One `make signoff
+THREADS=14 SIGNOFF_ARGS=--record` in a fresh clone of commit `8b0d934` with an
 empty `build/` gave `SIGNOFF PASS pointer_agc: 30 passed` with every own check
-passing (run `release_1_3`, `runs/26_release_1_3.rst`), and the release bars
+passing (run `release_1_4`, `runs/28_release_1_4.rst`), and the release bars
 (`signoff run --release`) on the same build gave `SIGNOFF PASS pointer_agc: 31
-passed`. Release 1.3 is release 1.2 with the routed repair and the ECO stage
-routing around the held clock nets in sessions of their own: no marker is left
-inside a held clock net (233 in release 1.2) and the router's passes need no
-cap (`runs/25_held_sessions.rst`).
+passed`. Release 1.4 is release 1.3 with the register port and fast attack
+repaired (`runs/27_port_repair.rst`): no acknowledge before a write has
+landed, one access and one acknowledge for each request across a `clk_smp`
+reset, a read result that holds still until `clk_cfg` has taken it, and no
+fast-attack step when `FA_STEP` is 0. The new RTL was laid out anew from
+synthesis with the flow of release 1.3.
 
-Release 1.2 (commit `065401c`, run `release_1_2`, `runs/24_release_1_2.rst`,
-`SIGNOFF PASS` with 30 checks and the release bars with 31) recovered clock and
-register power at release 1.1's clock, outline and limits: workload power 44.4
-mW against the goal of 54.0 mW (60.6 mW in release 1.1), the clock network 7.6
-mW against 15.0 mW (22.5 mW). Releases 1.2, 1.1 (commit `eb7ef18`, run
+Release 1.3 (commit `ebaf056`, run `release_1_3`, `runs/26_release_1_3.rst`)
+routed around the held clock nets in sessions of their own. Release 1.2
+(commit `065401c`, run `release_1_2`, `runs/24_release_1_2.rst`) recovered
+clock and register power: workload power 44.4 mW against the goal of 54.0 mW
+(60.6 mW in release 1.1). Releases 1.3, 1.2, 1.1 (commit `eb7ef18`, run
 `release_1_1`, `runs/21_release_1_1.rst`) and 1.0 (commit `906b71a`, run
 `release_1_0`, `runs/17_release.rst`) stay buildable and recorded.
 
 ## Targets and results
 
-The column "Release 1.3" comes from run `release_1_3` (`runs/26_release_1_3.rst`),
-the column "Release 1.2" from run `release_1_2` (`runs/24_release_1_2.rst`), each
+The column "Release 1.4" comes from run `release_1_4` (`runs/28_release_1_4.rst`),
+the column "Release 1.3" from run `release_1_3` (`runs/26_release_1_3.rst`), each
 one `make signoff THREADS=14 SIGNOFF_ARGS=--record` in a fresh clone with an
 empty `build/`, every stage built in that run. Figures in brackets are release
-1.1's (run `release_1_1`, `runs/21_release_1_1.rst`), given where they moved.
-The sine SFDR comes from `make model` (`runs/sine_sfdr.txt`), and the starting
-utilization and the outline from `doc/floorplan.rst`, which the floorplan
-script computes on every run. The RTL of both releases is that of commit
-`baeddb9`.
+1.2's (run `release_1_2`, `runs/24_release_1_2.rst`), given where they moved.
+The sine SFDR comes from `make model` (`runs/sine_sfdr.txt`), and the outline
+from `doc/floorplan.rst`, which the floorplan script computes on every run.
+The RTL of release 1.4 is that of commit `f3e16de`, and the RTL of releases 1.3
+and 1.2 that of commit `baeddb9`.
 
-| Target | Limit | Release 1.3 | Release 1.2 [1.1] | Source |
+| Target | Limit | Release 1.4 | Release 1.3 [1.2] | Source |
 |---|---|---|---|---|
-| Sample clock, setup, slow corner, 5% OCV | 8.138 ns | +0.394 ns | +0.394 ns (worst of both modes and all corners) [+0.298] | sign-off `slack` |
-| Hold, every corner and mode | 0 | +0.064 ns (fast corner) | +0.067 ns (fast corner) [+0.069] | sign-off `slack` |
-| `clk_smp` insertion delay, slow corner | 2.7 ns | 2.138 ns; mean arrival 1.896 ns | 2.135 ns (own report) [2.214]; sign-off mean arrival at the port registers 1.896 ns [1.989] | `flow/clock_report.tcl`, sign-off `clocks` |
-| `clk_smp` skew, slow corner | 0.6 ns | 0.397 ns | 0.395 ns (own report, every register and the 12 macro clock pins) [0.441] | `flow/clock_report.tcl` |
-| Clock nets after detailed routing | none touched | none touched, 0 misses | 0 rewired, rebuffered, opened or off their rule at each stage; 0 width and 0 spacing misses of the rule in the final database | own `clock-wiring` |
-| Clock change from detailed routing to the final database | explained over 20 ps | -9 ps insertion, -9 ps skew, at the routed repair | -12 ps insertion, -11 ps skew, all at the routed repair, whose clock wires and cells are unchanged; the signal nets that it rerouted were not traced [+5, +5] | `flow/clock_report.tcl` |
-| Clock-pin slew, typical | 150 ps | 78.0 ps | 78.1 ps [54.5] | sign-off `clocks` |
+| Sample clock, setup, slow corner, 5% OCV | 8.138 ns | +0.374 ns (worst of both modes and all corners) | +0.394 ns [+0.394] | sign-off `slack` |
+| Hold, every corner and mode | 0 | +0.071 ns (fast corner) | +0.064 ns [+0.067] | sign-off `slack` |
+| `clk_smp` insertion delay, slow corner | 2.7 ns | 2.248 ns (own report); sign-off mean arrival at the port registers 1.953 ns | 2.138 ns; 1.896 ns [2.135; 1.896] | `flow/clock_report.tcl`, sign-off `clocks` |
+| `clk_smp` skew, slow corner | 0.6 ns | 0.459 ns (own report, every register and the 12 macro clock pins) | 0.397 ns [0.395] | `flow/clock_report.tcl` |
+| Clock nets after detailed routing | none touched | 0 of 1,524 rewired, rebuffered, opened or off their rule at each stage; 0 width and 0 spacing misses of the rule in the final database | none touched, 0 misses, 1,491 nets | own `clock-wiring` |
+| Clock change from detailed routing to the final database | explained over 20 ps | -1 ps insertion, -1 ps skew, at the routed repair | -9 ps, -9 ps [-12, -11] | `flow/clock_report.tcl` |
+| Clock-pin slew, typical | 150 ps | 74.5 ps | 78.0 ps [78.1] | sign-off `clocks` |
 | Slew, capacitance, fanout | Liberty, 8 | no miss | no miss | sign-off `electrical` |
-| Static IR drop | 3% per rail | 0.072% VDD, 0.067% VSS | 0.072% VDD, 0.067% VSS [0.087%, 0.098%] | sign-off `ir` |
-| DRC, LVS, router | no marker | 0 markers, clean, 0; no marker inside a held clock net (233 in 1.2) | 0 markers, clean, 0 [the same] | sign-off `drc`, `lvs`, `routing` |
+| Static IR drop | 3% per rail | 0.064% VDD, 0.062% VSS | 0.072%, 0.067% [the same] | sign-off `ir` |
+| DRC, LVS, router | no marker | 0 markers, clean, 0; no marker inside a held clock net | the same | sign-off `drc`, `lvs`, `routing` |
 | Antenna | no violation | 0 nets | 0 nets | sign-off `antenna` |
 | Die area (goal) | 2,440,000 um2 | 2,432,864 um2 | 2,432,864 um2 | sign-off `goals` |
-| Workload power, typical (goal) | 54.0 mW | 44.4 mW (44.365) | 44.4 mW (44.365) [60.6] | sign-off `power`, `goals` |
-| Clock network power, typical | 15.0 mW | 7.598 mW | 7.597 mW [22.484] | own `make power-table` |
-| Cells | about 33,000 | 34,156 logic cells | 34,156 logic cells, `CHANNELS` = 1 [34,375] | sign-off `size`, `runs/synth_counts.rst` |
+| Workload power, typical (goal) | 54.0 mW | 44.4 mW (44.438) | 44.4 mW (44.365) [44.365] | sign-off `power`, `goals` |
+| Clock network power, typical | 15.0 mW | 7.739 mW | 7.598 mW [7.597] | own `make power-table` |
+| Cells | about 33,000 | 34,315 logic cells, `CHANNELS` = 1 | 34,156 [34,156] | sign-off `size`, `runs/synth_counts.rst` |
 | FFT frame and bin-power update | 2,900 cycles | 2,617 | 2,617 | bench `workload` |
 | Fast attack, port to port | 6 cycles | 5 | 5 | bench `workload` |
 | Random gain steps inside dwells, bit for bit | model | all twelve runs pass | all twelve runs pass | bench `gain_steps+write_at_start` and the other runs |
-| Sine and cosine SFDR | 72 dBc | 74.07 dBc | 74.07 dBc, worst of 28 words | `runs/sine_sfdr.txt` |
-| Starting utilization | 54% | 53.80% (57.1% routed) | 53.80% (57.1% routed) [53.87%, 59.4%] | `doc/floorplan.rst`, sign-off `placement` |
+| Register port across resets, `FA_STEP` 0 | the interface description | 0 of 1,426 placements fail; `FA_STEP` 0 dwells end and report | fail 30, 192, 19 and 20 placements; no report at `FA_STEP` 0 | `make unit`, `make unit-before` |
+| Sine and cosine SFDR | 72 dBc | 74.07 dBc, worst of 28 words | 74.07 dBc | `runs/sine_sfdr.txt` |
+| Starting utilization | 54% | 53.87% (57.2% routed) | 53.80% (57.1% routed) [the same] | floorplan stage, sign-off `placement` |
 | Aspect ratio, long side east-west | 1.6:1 | 1,943 x 1,217 um core | 1,943 x 1,217 um core | `doc/floorplan.rst` |
-| Freeze coverage, enable and sample bus, per unit | met | as release 1.2: none missing, +0.84 ns, +0.17 ns | 1,176 measurement registers of the specification's table: 2 frozen directly, 1,174 behind 17 frozen clock gates, none missing; enable worst setup +0.84 ns (channel and dwell counter), worst hold +0.17 ns (fast, channel) [18 gates, +1.44, +0.11] | own `freeze_report` |
-| 512x32 and 256x32 read paths | met | +0.73 ns and +1.99 ns, as release 1.2 | 512x32 +0.73 ns, 256x32 +1.99 ns at least (slow setup) [+0.75, +2.01] | own `sram_path_report` |
-| Hand-off views equal to the rebuild | equal | 9 of 9 equal | 9 of 9 equal (functional and shift Liberty at three corners, LEF, two SDC) | sign-off `rebuilt` |
+| Freeze coverage, enable and sample bus, per unit | met | 1,176 measurement registers of the specification's table: 2 frozen directly, 1,174 behind 17 frozen clock gates, none missing; enable worst setup +1.12 ns, worst hold +0.09 ns (fast) | as release 1.2 [none missing, +0.84 ns, +0.17 ns] | own `freeze_report` |
+| 512x32 and 256x32 read paths | met | 512x32 +0.67 ns, 256x32 +1.98 ns at least (slow setup) | +0.73 ns, +1.99 ns [the same] | own `sram_path_report` |
+| Hand-off views equal to the rebuild | equal | 9 of 9 equal (functional and shift Liberty at three corners, LEF, two SDC) | 9 of 9 equal | sign-off `rebuilt` |
 
 ## Status
 
@@ -77,19 +80,29 @@ Closed:
 - RTL of every unit at full size, with `CHANNELS` = 1, the count nearest
   33,000 cells. RTL freeze from commit `da41da8`. For release 1.2 the FFT
   transform and the fast-attack window got clock gates (commit `baeddb9`,
-  `doc/spec.rst`); the locked testbench, the four-state reset check and the
-  sign-off's lock, design, bench, coverage, mutant and equivalence checks pass
-  on it.
+  `doc/spec.rst`). For release 1.4 the register port's handshake and the
+  fast-attack decision were repaired (commit `f3e16de`,
+  `runs/27_port_repair.rst`; `doc/interface.rst`, Register port;
+  `doc/spec.rst`, Clocks and resets and Fast attack). The locked testbench, the
+  unit benches, the four-state reset check and the sign-off's lock, design,
+  bench, coverage, mutant and equivalence checks pass on it.
 - Testbench: twelve runs matching the model bit for bit and the gain strobes
   cycle for cycle, among them register writes landed in, before and after a
   start step (`write_at_start`) and `STATUS` reads landed at the BIST
   hand-off. 99.4% of lines and 97.5% of branches covered. In
   the release runs `release_1_0` and `release_1_1` 29 of 30 mutants and 19 of
   20 control mutants were caught, and in `release_1_2`, on the RTL with the
-  new clock gates, 28 of 30 and 18 of 20.
-  The survivors change no port, which `make mutant-proofs` proves
-  (`doc/verification.rst`, Mutants). The proofs run among the own checks of
-  `make signoff` and fail it when a proof fails or is not decided.
+  new clock gates, 28 of 30 and 18 of 20, and in `release_1_4`, on the
+  repaired RTL, 28 of 30 and 18 of 20 again, with survivors 27, 32, 90 and
+  101. Survivors 27, 28, 90 and 100 (101 in the newer draws) are proved to
+  change no port by `make mutant-proofs` (`doc/verification.rst`, Mutants),
+  which runs among the own checks of `make signoff` and fails it when a proof
+  fails or is not decided.
+- Unit benches (`make unit`): the register port under Verilator and Icarus,
+  the report FIFO, the memory BIST and the decision unit, with a sweep for
+  each repaired defect of the register port and the `FA_STEP` = 0 dwells.
+  Each sweep fails on release 1.3's RTL (`make unit-before`) and passes on
+  release 1.4's. They run in CI and among the own checks.
 - Flow from RTL to GDS under `make`, each stage rerun when its inputs' content
   changes: synthesis, scan, floorplan, grid, placement, scan stitching, clock
   tree, repair after the tree, global routing with repair, detailed routing,
@@ -109,11 +122,11 @@ Closed:
   and the ECO stage lock every clock cell, keep repair off the tree and the
   registers' sizes, and route around the clock nets held as fixed shapes with
   their rule's spacing; the ECO stage stops on any open clock net, in the SPEF
-  or without a wire. In runs `release_1_1` and `release_1_2` `make
-  clock-wiring` counted 0 clock nets rewired, rebuffered, opened or taken off
+  or without a wire. In runs `release_1_1`, `release_1_2` and `release_1_4`
+  `make clock-wiring` counted 0 clock nets rewired, rebuffered, opened or taken off
   their rule at each stage after the detailed routing, and no width or spacing
-  miss of the rule in the final database; insertion and skew moved by 5 ps and
-  by 12 ps.
+  miss of the rule in the final database; insertion and skew moved by 5 ps,
+  12 ps and 1 ps.
 - Clock and register power (release 1.2): the power table of release 1.1 by
   group, clock class, gate, unit and macro (`runs/22_power.rst`), the tree
   derived from it (`doc/floorplan.rst`, Clock tree), its review (DR20 to DR28),
@@ -140,7 +153,7 @@ Closed:
   its registers and checks every register of the specification's freeze table
   (`runs/19_freeze_coverage.rst`).
 - Own checks in `make signoff`, each seen to fail once on a bad input:
-  four-state reset check, scan shift through all eight chains, clock report,
+  four-state reset check, unit benches, scan shift through all eight chains, clock report,
   freeze coverage and slack per unit, SRAM read paths, clock wiring, mutant
   proofs, open nets in the final SPEF, the floorplan, the view check, and the
   power table's clock network against 15.0 mW (it fails on release 1.1 at
@@ -148,8 +161,9 @@ Closed:
 - CI (`.ci/run`) from a fresh clone with an empty HOME: passed on the release
   1.1 commit `eb7ef18` in 517 s and on `ca16cf4`, its record, in 432 s, and on
   `89ee0c7` of release 1.2, on the landing that ended with `065401c`
-  (482 s), and on `b1748c4`, after the release 1.3 commit `ebaf056` (447 s;
-  the commits between them change only documents and run records).
+  (482 s), on `b1748c4`, after the release 1.3 commit `ebaf056` (447 s;
+  the commits between them change only documents and run records), and on
+  `f3e16de`, the repaired RTL of release 1.4 (518 s).
 
 Open:
 - The clock nets are routed in the same detailed routing pass as the signals,
@@ -170,10 +184,14 @@ Open:
   checks the database for such nets, and `make clock-wiring` finds a clock net
   without a wire in every stage; a signal net that lost its whole wire after
   the ECO stage would be left to sign-off's own checks.
-- Mutant survivors 27, 28, 90 and 100 (101 in the draw on the release 1.2
-  RTL) remain in the locked testbench. Each is proved to change no port by
+- Mutant survivors 27, 28, 90 and 100 (101 in the newer draws) remain in the
+  locked testbench. Each is proved to change no port by
   `make mutant-proofs` (`doc/verification.rst`, Survivors), which
   `make signoff` runs and CI does not.
+- Survivor 32 of the draw on release 1.4's RTL (the lost reset of
+  `fast_in_end` in the decision unit) changes no port by reading
+  (`doc/verification.rst`, Mutants), but release 1.4 has no proof of it. The
+  sign-off bars hold with it (28 of 30).
 
 ## Using the repository
 
@@ -184,8 +202,9 @@ the project's sign-off tool. `.ci/run` installs what is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through global placement with its checks, and the early sign-off |
+| `make ci` | the test command: the unit benches, sign-off of lock, design, bench, coverage and mutants, the flow through global placement with its checks, and the early sign-off |
 | `make bench` | every testbench run in Verilator |
+| `make unit` | the unit benches of the register port, report FIFO, memory BIST and decision unit (`make unit-before UNIT_RTL=folder` runs them on another RTL folder) |
 | `make xcheck` | the four-state reset check in Icarus (`make xcheck-fault` shows it failing) |
 | `make mutant-proofs` | the equivalence proofs of surviving mutants 27, 28, 90 and 100, and the broken variants that must fail |
 | `make power-table` | the own power table (by group, clock class, gate, unit and macro) of the sign-off run in `build/signoff/pointer_agc`, and the clock network against 15.0 mW |

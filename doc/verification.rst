@@ -366,9 +366,9 @@ caught 28 of 30 mutants and 18 of 20 control mutants, with survivors 27, 32,
 removes the reset of ``fast_in_end`` in ``rtl/agc_decision.sv``. The flop only
 chooses the start code of a dwell that follows another, and the first start
 step after a reset is always a first dwell, which takes ``GAIN_INIT`` and
-clears the flop. It therefore changes no port, but this is not proved: a
-property-directed proof on a miter of the whole decision unit ran past 600 s
-without a result.
+clears the flop. It changes no port, which the proof below shows. The release
+run ``release_1_4`` on that RTL caught the same 28 of 30 and 18 of 20, with the
+same four survivors.
 
 ========  ====================================  =================================  ===============================
 Survivor  Place                                 Mutation                           Verdict
@@ -384,6 +384,8 @@ Survivor  Place                                 Mutation                        
           ``u_fft.u_transform_gate``                                               ``make mutant-proofs``
 90        ``rtl/agc_fft.sv`` line 102,          ``settle_count != 4'd0``           changes no port, proved by
           ``u_fft.settle_count``                inverted                           ``make mutant-proofs``
+32        ``rtl/agc_decision.sv`` line 259,     reset of ``fast_in_end`` lost      changes no port, proved by
+          ``u_decision.fast_in_end``                                               ``make mutant-proofs``
 ========  ====================================  =================================  ===============================
 
 Survivor 94
@@ -458,10 +460,28 @@ Survivors 27 and 90
    incremental solver expands the multipliers of both copies before it uses
    their equal inputs and then runs past the time-out.
 
+Survivor 32
+   Without its reset, ``fast_in_end`` keeps its value through a reset, so the
+   two copies can differ in it from the reset on. The flop is read only by the
+   start code, and only for a start step that is not the first of a run. After
+   a reset the sequencer is idle, and it leaves idle only through a first
+   start step, which takes ``GAIN_INIT`` and loads the flop with 0 in both
+   copies. The proof runs on a miter of the whole decision unit (with the
+   blocker search, divider, dwell schedule and report builder), original
+   against mutant, with free inputs, ``test_enable`` included, from a start of
+   zeros. Every output must be equal in every step. It is a k-induction at
+   depth 2, made inductive by invariants: the other 103 registers and latches
+   are equal in both copies, and a difference in ``fast_in_end`` occurs only
+   while the sequencer is idle (``running``, ``start_pulse``, ``in_dwell``,
+   ``measure`` low and ``end_count`` 0) or in the first start step of a run.
+   The prove task restarts yices for each query (``--noincr``), as for 27. The
+   cover task starts from a free state, so that ``fast_in_end`` can be set when
+   the reset comes.
+
 Mutant proofs
 -------------
 
-You run the proofs of survivors 27, 28, 90 and 100 with::
+You run the proofs of survivors 27, 28, 32, 90 and 100 with::
 
     make mutant-proofs
 
@@ -471,17 +491,19 @@ copies the files of ``rtl/`` that the mutant touches into
 ``build/formal/copies/`` and makes the change there under a new module name.
 It refuses a line that no longer holds the text it expects, so an edit of the
 RTL cannot move the mutation unnoticed. SymbiYosys then runs one task of
-``tests/formal/mutant_28.sby``, ``mutant_100.sby``, ``mutant_27.sby`` or
-``mutant_90.sby`` on the miter in ``tests/formal/`` (``miter_28.sv``,
-``miter_100.sv``, and ``miter_27.sv`` for both FFT mutants). Each mutant has
+``tests/formal/mutant_28.sby``, ``mutant_100.sby``, ``mutant_27.sby``,
+``mutant_90.sby`` or ``mutant_32.sby`` on the miter in ``tests/formal/``
+(``miter_28.sv``, ``miter_100.sv``, ``miter_27.sv`` for both FFT mutants, and
+``miter_32.sv``). Each mutant has
 three tasks:
 
 * ``prove`` proves the miter and must pass.
 * ``broken`` checks a copy with a second change that does reach the ports, and
   must fail. For 28 the hold term of ``ack_level`` is lost as well, for 100
   the threshold compare takes ``>=`` for ``>``, for 27 the transform owns the
-  other frame buffer, and for 90 a frame that ends during a transform starts
-  it again.
+  other frame buffer, for 90 a frame that ends during a transform starts
+  it again, and for 32 a first start step loads ``GAIN_INIT`` with its lowest
+  bit inverted.
 * ``cover`` must reach a step in which the mutant's own state differs from the
   original, so the proof is not vacuous.
 
@@ -489,27 +511,31 @@ The target prints each task's status and wall time, and it fails when a task
 ends with any other status than the expected one. A proof that is undecided
 (``UNKNOWN``), a task that runs past ``FORMAL_TIMEOUT`` (600 s) or leaves no
 status, and a broken copy that passes all count as failures. One run of the
-target on this RTL gave these results, one task at a time:
+target on this RTL (commit ``f3e16de``) gave these results, one task at a
+time:
 
 ========  =======  ======================  ==================================  =======
 Mutant    Task     Engine and depth        Status                              Seconds
 ========  =======  ======================  ==================================  =======
-28        prove    ``abc pdr``             PASS                                56.7
-28        broken   ``smtbmc yices``, 40    FAIL, ``reg_rdata`` in step 23      63.1
-28        cover    ``smtbmc yices``, 40    PASS, stages apart in step 12       5.0
-100       prove    ``smtbmc yices``, 6     PASS by k-induction                 9.4
-100       broken   ``smtbmc yices``, 40    FAIL, notch list in step 19         13.6
-100       cover    ``smtbmc yices``, 40    PASS, addresses apart in step 1     4.5
-27        prove    ``smtbmc yices``, 2     PASS by k-induction                 147.8
-27        broken   ``smtbmc yices``, 40    FAIL, ``frame_a_write`` in step 5   7.4
-27        cover    ``smtbmc yices``, 40    PASS, in steps 19 and 33            18.0
-90        prove    ``smtbmc yices``, 2     PASS by k-induction                 155.5
-90        broken   ``smtbmc yices``, 40    FAIL, ``busy`` in step 7            8.6
-90        cover    ``smtbmc yices``, 40    PASS, in steps 19 and 33            16.4
+28        prove    ``abc pdr``             PASS                                44.7
+28        broken   ``smtbmc yices``, 40    FAIL, ``reg_rdata`` in step 30      53.8
+28        cover    ``smtbmc yices``, 40    PASS, stages apart in step 17       2.2
+100       prove    ``smtbmc yices``, 6     PASS by k-induction                 4.4
+100       broken   ``smtbmc yices``, 40    FAIL, notch list in step 19         6.2
+100       cover    ``smtbmc yices``, 40    PASS, addresses apart in step 1     2.3
+27        prove    ``smtbmc yices``, 2     PASS by k-induction                 71.1
+27        broken   ``smtbmc yices``, 40    FAIL, ``frame_a_write`` in step 5   3.5
+27        cover    ``smtbmc yices``, 40    PASS, in steps 19 and 33            9.5
+90        prove    ``smtbmc yices``, 2     PASS by k-induction                 77.3
+90        broken   ``smtbmc yices``, 40    FAIL, ``busy`` in step 7            3.8
+90        cover    ``smtbmc yices``, 40    PASS, in steps 19 and 33            8.0
+32        prove    ``smtbmc yices``, 2     PASS by k-induction                 20.7
+32        broken   ``smtbmc yices``, 40    FAIL, ``gain_register`` in step 3   1.7
+32        cover    ``smtbmc yices``, 40    PASS, apart in reset in step 0      1.4
 ========  =======  ======================  ==================================  =======
 
-The whole target took 511 s, while a layout run shared the machine. The runs
-below show that it fails. They were made once, the last four on a copy of the
+The whole target took 313 s, while a layout run shared the machine. The runs
+below show that it fails. They were made once, the last five on a copy of the
 repository, and are not kept.
 
 =================================================  ======  ==========================================
@@ -518,6 +544,8 @@ Run                                                Result  Report
 ``FORMAL_TIMEOUT=5``                               fail    28 ``prove`` ``TIMEOUT`` after 5.0 s
 ``sby`` not on the ``PATH``                        fail    100 ``cover`` ``NONE``
 100 ``prove`` without its invariants               fail    ``UNKNOWN`` after 1.6 s, the induction
+                                                           step fails
+32 ``prove`` without its invariants                fail    ``UNKNOWN`` after 1.7 s, the induction
                                                            step fails
 27 ``prove`` on the copy of 27 ``broken``          fail    ``UNKNOWN`` after 114 s, the induction
                                                            step fails

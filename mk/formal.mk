@@ -6,7 +6,8 @@ FORMAL_TIMEOUT ?= 600
 # Each run is mutant:task:expected status. A broken task proves a copy that carries a second
 # change, which the miter must catch, so it must fail.
 FORMAL_RUNS := 28:prove:PASS 28:broken:FAIL 28:cover:PASS 100:prove:PASS 100:broken:FAIL 100:cover:PASS \
-	27:prove:PASS 27:broken:FAIL 27:cover:PASS 90:prove:PASS 90:broken:FAIL 90:cover:PASS
+	27:prove:PASS 27:broken:FAIL 27:cover:PASS 90:prove:PASS 90:broken:FAIL 90:cover:PASS \
+	32:prove:PASS 32:broken:FAIL 32:cover:PASS
 
 # Run every proof in turn and print its status and wall time. A status other than the expected
 # one, a missing status file and a time-out all fail the target.

@@ -53,6 +53,16 @@ SETTLE_BROKEN = [
     (92, "assign start = frame_done & ~busy;", "assign start = frame_done;"),
 ]
 
+# The decision unit's fast_in_end keeps its value through a reset
+END_STEP_UNRESET = [
+    (259, "fast_in_end <= 1'b0;", None),
+]
+
+# A first start step that loads the wrong initial code
+END_STEP_BROKEN = [
+    (155, "start_code = cfg_gain_init;", "start_code = cfg_gain_init ^ 6'd1;"),
+]
+
 MUTANTS = {
     "28": [SYNC_UNRESET, ("rtl/agc_reg_port.sv", "agc_reg_port_mutant", PORT_EDITS)],
     "28_broken": [SYNC_UNRESET, ("rtl/agc_reg_port.sv", "agc_reg_port_mutant", PORT_EDITS + PORT_BROKEN)],
@@ -62,6 +72,8 @@ MUTANTS = {
     "27_broken": [("rtl/agc_fft.sv", "agc_fft_mutant", TRANSFORM_OPEN + TRANSFORM_BROKEN)],
     "90": [("rtl/agc_fft.sv", "agc_fft_mutant", SETTLE_STUCK)],
     "90_broken": [("rtl/agc_fft.sv", "agc_fft_mutant", SETTLE_STUCK + SETTLE_BROKEN)],
+    "32": [("rtl/agc_decision.sv", "agc_decision_mutant", END_STEP_UNRESET)],
+    "32_broken": [("rtl/agc_decision.sv", "agc_decision_mutant", END_STEP_UNRESET + END_STEP_BROKEN)],
 }
 
 

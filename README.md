@@ -97,7 +97,11 @@ Closed:
   101. Survivors 27, 28, 90 and 100 (101 in the newer draws) are proved to
   change no port by `make mutant-proofs` (`doc/verification.rst`, Mutants),
   which runs among the own checks of `make signoff` and fails it when a proof
-  fails or is not decided.
+  fails or is not decided. Survivor 32 is proved so after release 1.4: the
+  proof (`tests/formal/miter_32.sv`) was added to `make mutant-proofs` after
+  the release record and is not part of release 1.4's own checks; its three
+  tasks pass, fail and pass as required (`doc/verification.rst`, Mutant
+  proofs).
 - Unit benches (`make unit`): the register port under Verilator and Icarus,
   the report FIFO, the memory BIST and the decision unit, with a sweep for
   each repaired defect of the register port and the `FA_STEP` = 0 dwells.
@@ -184,14 +188,11 @@ Open:
   checks the database for such nets, and `make clock-wiring` finds a clock net
   without a wire in every stage; a signal net that lost its whole wire after
   the ECO stage would be left to sign-off's own checks.
-- Mutant survivors 27, 28, 90 and 100 (101 in the newer draws) remain in the
-  locked testbench. Each is proved to change no port by
+- Mutant survivors 27, 28, 32, 90 and 100 (101 in the newer draws) remain in
+  the locked testbench. Each is proved to change no port by
   `make mutant-proofs` (`doc/verification.rst`, Survivors), which
-  `make signoff` runs and CI does not.
-- Survivor 32 of the draw on release 1.4's RTL (the lost reset of
-  `fast_in_end` in the decision unit) changes no port by reading
-  (`doc/verification.rst`, Mutants), but release 1.4 has no proof of it. The
-  sign-off bars hold with it (28 of 30).
+  `make signoff` runs and CI does not. Release 1.4's own checks ran the proofs
+  of 27, 28, 90 and 100 only.
 
 ## Using the repository
 
@@ -206,7 +207,7 @@ the project's sign-off tool. `.ci/run` installs what is missing.
 | `make bench` | every testbench run in Verilator |
 | `make unit` | the unit benches of the register port, report FIFO, memory BIST and decision unit (`make unit-before UNIT_RTL=folder` runs them on another RTL folder) |
 | `make xcheck` | the four-state reset check in Icarus (`make xcheck-fault` shows it failing) |
-| `make mutant-proofs` | the equivalence proofs of surviving mutants 27, 28, 90 and 100, and the broken variants that must fail |
+| `make mutant-proofs` | the equivalence proofs of surviving mutants 27, 28, 32, 90 and 100, and the broken variants that must fail |
 | `make power-table` | the own power table (by group, clock class, gate, unit and macro) of the sign-off run in `build/signoff/pointer_agc`, and the clock network against 15.0 mW |
 | `make model`, `make cases` | sine tables and their SFDR check; the testbench cases |
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement |

@@ -213,7 +213,9 @@ while its outputs have over 1 ns to spare is clocked late through one
 ``sg13g2_buf_2`` between its leaf and its clock pin, about 0.15 ns. On the
 placement of run ``clock_power_f`` this took 6 of the mixer's ``cos_q``
 registers from -0.27 to -0.08 ns, with over 5 ns after them, and moved the
-latest estimated sink from 2.080 to 2.134 ns (run ``clock_power_g``).
+latest estimated sink from 2.080 to 2.134 ns (run ``clock_power_g``). In run
+``release_1_4`` the repair at the tree stage ended at +0.030 ns of setup, so
+no register was clocked late.
 
 Clock net rule
 ~~~~~~~~~~~~~~

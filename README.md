@@ -167,7 +167,8 @@ Closed:
   `89ee0c7` of release 1.2, on the landing that ended with `065401c`
   (482 s), on `b1748c4`, after the release 1.3 commit `ebaf056` (447 s;
   the commits between them change only documents and run records), and on
-  `f3e16de`, the repaired RTL of release 1.4 (518 s).
+  `f3e16de`, the repaired RTL of release 1.4 (518 s), and on `5a69048`, after
+  the release 1.4 record and the proof of survivor 32 (297 s).
 
 Open:
 - The clock nets are routed in the same detailed routing pass as the signals,
@@ -176,9 +177,12 @@ Open:
   (`runs/20_clock_routing.rst`); the locations of its violations were not
   read.
 - `signoff/pending` is empty.
-- The late clock of the mixer's `cos_q` registers (commit `c4923e1`) was judged
-  at the tree stage and global route only, and was not part of the review of
-  the new tree (`doc/design_review.rst`, DR20 to DR28).
+- The late clocking of registers that still miss setup after the tree's
+  repair (commit `c4923e1`, `doc/floorplan.rst`, Balancing) was judged at the
+  tree stage and global route only, and was not part of the review of the new
+  tree (`doc/design_review.rst`, DR20 to DR28). In run `release_1_4` the
+  tree's repair ended at +0.030 ns of setup, so no register was clocked late
+  and the final database holds no such delay buffer.
 - In the trial run `clock_taps` sign-off's LVS found one short that neither
   the router nor a KLayout connectivity trace of the GDS found. The cause is
   not known. It did not recur in runs `release_1_0`,

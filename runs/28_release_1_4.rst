@@ -28,8 +28,8 @@ own checks and sign-off  about 1,780 (DRC decks 1,346)
 =======================  =============================
 
 The whole ``make`` took 4,010 s and returned 0 (6,867 s in run
-``release_1_3``). Only proofs of survivor 32 ran beside it, for about 10
-minutes on one core. The stage times come
+``release_1_3``). Beside it ran only mutant proofs, one task at a time, for
+about 12 minutes at its start. The stage times come
 from the dates of the logs that each stage wrote. The nine committed views,
 from run ``port_repair_candidate``, equal the rebuild (sign-off ``rebuilt``).
 

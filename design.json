@@ -72,9 +72,9 @@
     "plusargs": [
       "+test=workload",
       "+test=gain_steps+write_at_start",
-      "+test=dwell_n1",
+      "+test=dwell_n1+first_bin_blocker",
       "+test=dwell_n16",
-      "+test=burst",
+      "+test=burst+crest_saturation",
       "+test=end_clip",
       "+test=split_frame",
       "+test=gaps",

@@ -163,40 +163,53 @@ Runs
 ----
 
 Every run is matched to the model for gain strobes and reports. The table gives
-what each case contains and what the bench adds to it. Each case has a run of
-its own, except ``write_at_start``, which follows ``gain_steps`` in the run
-``+test=gain_steps+write_at_start`` because sign-off takes at most twelve runs.
+what each case contains and what the bench adds to it. Sign-off takes at most
+twelve runs, so three cases follow another case in its run instead of having a
+run of their own: ``write_at_start`` follows ``gain_steps``,
+``first_bin_blocker`` follows ``dwell_n1`` and ``crest_saturation`` follows
+``burst`` (``+test=gain_steps+write_at_start`` and so on).
 
-====================  ==============================================================  ==============  ==============
-Case                  Stimulus and extra checks                                       Finding         Figures
-====================  ==============================================================  ==============  ==============
-``workload``          sustained full-rate traffic, four frames a dwell, clip bursts   DR2             ``fft_frame_``
-                      that fire fast attack. ``FFT_CYCLES`` is read at the end and                    ``cycles``,
-                      must lie in 1 to 2,900. The run fails if it has no                              ``fast_attack_``
-                      fast-attack step to measure. It gives the activity for power.                   ``cycles``
-``gain_steps``        fast-attack steps inside dwells, some during frame capture,     exit criterion
-                      and register writes between start steps
-``write_at_start``    register writes loaded in the cycle before, the cycle of and
-                      the cycle after a start step, and ``RUN`` cleared in a start
-                      cycle and in the cycle before one. Played in the
-                      ``gain_steps`` run.
-``dwell_n1``          one frame a dwell, lengths just below and above the minimum     DR1
-``dwell_n16``         sixteen frames a dwell, lengths just below and above the        DR1
-                      minimum
-``burst``             a clip burst longer than the window walks the gain down to      DR2
-                      ``GAIN_MIN``
-``end_clip``          clipping during end processing and across a start step          DR12
-``split_frame``       a fast-attack step in the middle of a frame capture             DR10
-``gaps``              gaps in ``smp_valid`` and a long freeze during a transform      DR11
-``backpressure``      ``rpt_ready`` low across four dwell ends, two reports           DR9
-                      dropped, then ``RUN`` cleared
-``smp_reset``         ``rst_smp_n`` in the middle of a dwell, then a fresh run        DR5
-``handshake``         ``rst_cfg_n`` and ``rst_smp_n`` trials on open transfers        DR8, DR13
-``bist``              BIST from idle with ``STATUS`` read at the hand-off to the      DR7
-                      sweep, ``RUN`` written during a BIST, ``bist_start`` during
-                      the sweep and during dwells, six blockers ranked by power
-                      with one tie
-====================  ==============================================================  ==============  ==============
+======================  ==============================================================  ==============  ==============
+Case                    Stimulus and extra checks                                       Finding         Figures
+======================  ==============================================================  ==============  ==============
+``workload``            sustained full-rate traffic, four frames a dwell, clip bursts   DR2             ``fft_frame_``
+                        that fire fast attack. ``FFT_CYCLES`` is read at the end and                    ``cycles``,
+                        must lie in 1 to 2,900. The run fails if it has no                              ``fast_attack_``
+                        fast-attack step to measure. It gives the activity for power.                   ``cycles``
+``gain_steps``          fast-attack steps inside dwells, some during frame capture,     exit criterion
+                        and register writes between start steps
+``write_at_start``      register writes loaded in the cycle before, the cycle of and
+                        the cycle after a start step, and ``RUN`` cleared in a start
+                        cycle and in the cycle before one. Played in the
+                        ``gain_steps`` run.
+``dwell_n1``            one frame a dwell, lengths just below and above the minimum     DR1
+``first_bin_blocker``   a constant offset puts the only blocker of the first dwell on
+                        bin 0, between bins 511 and 1, and the second dwell ranks it
+                        behind a tone on bin 300. The notch enables and report words
+                        0 and 6 fail a search that skips bin 0. Played in the
+                        ``dwell_n1`` run.
+``dwell_n16``           sixteen frames a dwell, lengths just below and above the        DR1
+                        minimum
+``burst``               a clip burst longer than the window walks the gain down to      DR2
+                        ``GAIN_MIN``
+``crest_saturation``    one sample in histogram bin 255 a dwell over a quiet input
+                        gives crest factors of 73,827 and exactly 65,536 before
+                        saturation, both within the divider's 24-bit quotient.
+                        Report word 2 must carry 65,535, which fails a crest factor
+                        that saturates only on a divider overflow. Played in the
+                        ``burst`` run.
+``end_clip``            clipping during end processing and across a start step          DR12
+``split_frame``         a fast-attack step in the middle of a frame capture             DR10
+``gaps``                gaps in ``smp_valid`` and a long freeze during a transform      DR11
+``backpressure``        ``rpt_ready`` low across four dwell ends, two reports           DR9
+                        dropped, then ``RUN`` cleared
+``smp_reset``           ``rst_smp_n`` in the middle of a dwell, then a fresh run        DR5
+``handshake``           ``rst_cfg_n`` and ``rst_smp_n`` trials on open transfers        DR8, DR13
+``bist``                BIST from idle with ``STATUS`` read at the hand-off to the      DR7
+                        sweep, ``RUN`` written during a BIST, ``bist_start`` during
+                        the sweep and during dwells, six blockers ranked by power
+                        with one tie
+======================  ==============================================================  ==============  ==============
 
 ``FIGURE fft_frame_cycles`` is the ``FFT_CYCLES`` register, the longest frame
 transform since reset. ``FIGURE fast_attack_cycles`` is the worst fast-attack
@@ -369,6 +382,11 @@ step after a reset is always a first dwell, which takes ``GAIN_INIT`` and
 clears the flop. It changes no port, which the proof below shows. The release
 run ``release_1_4`` on that RTL caught the same 28 of 30 and 18 of 20, with the
 same four survivors.
+
+With ``first_bin_blocker`` and ``crest_saturation`` in the runs, a check of
+sign-off (``--only lock,design,bench,coverage,mutants``) on the same RTL caught
+28 of 30 mutants and 18 of 20 control mutants again, with survivors 27, 32, 90
+and 101. Its twelve runs covered 99.4% of the lines and 97.7% of the branches.
 
 ========  ====================================  =================================  ===============================
 Survivor  Place                                 Mutation                           Verdict
@@ -651,9 +669,79 @@ threshold every 200 cycles. These must make no strobe and no freeze beyond
 the start steps, queue one report for every dwell, and stop at the end of the
 dwell in which ``RUN`` falls.
 
+The first of these dwells also checks the blocker search at bin 0 and the
+saturation of the crest factor. Its bin powers put 5,000,000 on bins 0 and 1,
+4,999,999 on bin 511 and 0 elsewhere, so bin 0 is the only blocker. Its mean
+power is 341,200 / 3,412 = 100 with the peak in histogram bin 255, which gives
+16 x 2048 x 2048 / 100 = 671,088 before saturation, within the divider's
+24-bit quotient. Report words 0, 2 and 6 must show one blocker on bin 0 and a
+crest factor of 65,535, and the next start step must set ``notch_enable`` to 1
+with word 0.
+
 ``make unit-before UNIT_RTL=folder`` runs the same benches on another RTL
 folder. On the RTL of release 1.3 the four sweeps above fail 30, 192, 19 and
 20 placements, and the ``FA_STEP`` = 0 dwells give 163 strobes and no report.
+
+Fault tests
+-----------
+
+The ``first_bin_blocker`` and ``crest_saturation`` cases and the matching
+checks of the decision bench are each aimed at a one-line fault that no other
+run shows. You check that they catch these faults with::
+
+    make fault-tests
+
+The target copies ``rtl/`` into ``build/faults/search/`` and
+``build/faults/crest/`` and makes one edit in each copy. It refuses a line that
+does not hold the text it expects and an edit that leaves the file unchanged.
+It then builds the testbench with Verilator on the RTL and on each copy, runs
+both cases alone on each, and runs the decision bench. Each verdict is printed
+as it comes.
+
+==========  =====================  ===================================  ==============================================
+Copy        Test                   Failure it must give                 Edit
+==========  =====================  ===================================  ==============================================
+``search``  ``first_bin_blocker``  ``BENCH FAIL: notches in cycle``     ``rtl/agc_blocker_search.sv`` line 101,
+                                                                        ``word_count >= 10'd2`` becomes
+                                                                        ``word_count > 10'd2``, so bin 0 is never
+                                                                        checked
+``search``  decision bench         a failed check named ``first bin``   as above
+``crest``   ``crest_saturation``   a mismatch of                        ``rtl/agc_decision.sv`` line 465,
+                                   ``(word 2 of its report)``           ``divide_overflow ||`` becomes
+                                                                        ``divide_overflow &&``, so a crest factor
+                                                                        above 16 bits saturates only when the
+                                                                        divider overflows
+``crest``   decision bench         a failed check named                 as above
+                                   ``crest saturation``
+==========  =====================  ===================================  ==============================================
+
+The target passes only when the RTL passes every run and each copy fails both
+of its tests with the failure given above. A copy that fails for another
+reason therefore does not count as caught. A missing input, a failed build, and
+a run that crashes, outlasts ``FAULTS_TIMEOUT`` (300 s) or ends without
+``BENCH PASS`` or ``BENCH FAIL`` fail the target. CI runs it after the unit
+benches.
+
+One run of the target on this RTL took 52 s, while a layout run shared the
+machine. The RTL passed all three tests. The search copy failed
+``first_bin_blocker`` at the start step of cycle 4084 (``notch_enable`` 0,
+expected 1) and three ``first bin`` checks of the decision bench. The crest
+copy failed ``crest_saturation`` with a crest factor of 0x2063 in the first
+report, expected 0xFFFF, and the ``crest saturation`` check. Each copy passed
+the other fault's case. The runs below show that the target fails on a bad
+input. They were made once and are not kept.
+
+==================================================  ======  ==========================================
+Run                                                 Result  Report
+==================================================  ======  ==========================================
+``SEARCH_FAULT_NEW`` with ``word_count > 10'd1``,   fail    the search copy passes both of its tests
+an edit that keeps the behaviour
+``SEARCH_FAULT_LINE=100``                           fail    line 100 holds other text, no copy made
+``CREST_FAULT_NEW`` equal to the old text           fail    the edit leaves the file unchanged
+``FAULTS_SRC`` set to a copy of ``rtl/`` without    fail    missing ``agc_divider.sv``
+``agc_divider.sv``
+``FAULTS_TIMEOUT=0.05``                             fail    9 runs without a verdict (exit 124)
+==================================================  ======  ==========================================
 
 Limits of the bench
 -------------------
@@ -667,6 +755,11 @@ Limits of the bench
   counts, because a drop after the last report taken is in no header.
 * The BIST is never shown a faulty memory, because that needs access inside
   the design. Only the pass result is checked.
+* A crest factor whose quotient overflows the divider's 24 bits needs a
+  ``MEAN`` of 1 to 4 together with a peak bin of at least 127, which takes more
+  than 400,000 measured samples. No run has such a dwell, so the overflow term
+  of the crest factor's saturation is only reached together with a quotient
+  above 16 bits (a zero ``MEAN`` gives both).
 * The rule that a ``clk_smp`` reset stops new transfers is checked through
   ``reg_ack`` staying low and through the values returned, not directly.
 * Landed writes and reads are placed so that the request synchronizer takes

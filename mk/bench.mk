@@ -5,7 +5,7 @@ BENCH_OBJ := $(BENCH_DIR)/obj
 BENCH_BIN := $(BENCH_OBJ)/Vpointer_agc_tb
 BENCH_JOBS ?= 4
 BENCH_PERIOD_NS ?= 8.138
-BENCH_TESTS := workload gain_steps+write_at_start dwell_n1 dwell_n16 burst end_clip split_frame gaps backpressure smp_reset handshake bist
+BENCH_TESTS := workload gain_steps+write_at_start dwell_n1+first_bin_blocker dwell_n16 burst+crest_saturation end_clip split_frame gaps backpressure smp_reset handshake bist
 
 SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_MODELS := tests/models/sg13g2_slgcp_1.v \

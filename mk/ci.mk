@@ -5,10 +5,12 @@ CI_DIR := build/ci
 
 .PHONY: ci ci-function ci-early
 
-# Unit benches, then lock, design, bench, coverage and mutants on the RTL
+# Unit benches and fault tests, then lock, design, bench, coverage and mutants on the RTL
 ci-function:
 	@echo "ci: unit benches"
 	$(MAKE) --no-print-directory unit
+	@echo "ci: fault tests"
+	$(MAKE) --no-print-directory fault-tests
 	@echo "ci: signoff on lock, design, bench, coverage and mutants"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/function
 

@@ -639,6 +639,77 @@ def case_bist(channels, progress):
     return [segment]
 
 
+def case_first_bin_blocker(channels, progress):
+    rng = random.Random(1414)
+    segment = Segment(channels)
+    segment.config = base_config(FRAMES=0, DWELL_LENGTH=3412, SETTLE=32) \
+        + channel_config(channels, [(0.0, 3), (0.2, 4), (-0.1, 5)])
+
+    # A constant offset puts the only blocker of the first dwell on bin 0, whose neighbours
+    # are bins 511 and 1. The second dwell adds a stronger tone on bin 300.
+    segment.stim = synthesize(12000, [tone(300, 0.0, -0.3)], 20.0, rng)
+    result = segment.simulate()
+    second = result.dwells[1].start - FIRST_BUS_CYCLE
+    segment.stim[second:] = synthesize(12000, [tone(200, 0.0, 0.8), tone(600, 300 / 512, 0.4)],
+                                       20.0, rng, None, second)
+
+    result = close_segment(segment, 2)
+    first, later = result.dwells[0], result.dwells[1]
+    require([k for k, _ in first.result["blockers"]] == [0], "one blocker on bin 0")
+    require([k for k, _ in later.result["blockers"]] == [300, 0], "bin 0 ranked behind bin 300")
+    require(result.gains[1][3] == 0x1 and result.gains[2][3] == 0x3, "notch enables of bin 0")
+    require(not fa_steps(result), "no fast attack")
+    progress("    bin 0 averaged power %d and %d" % (first.result["blockers"][0][1],
+                                                     later.result["blockers"][1][1]))
+    return [segment]
+
+
+def crest_quotient(dwell):
+    """Return the crest factor before saturation, as the divider forms it."""
+    top = 8 * (dwell.result["peak"] + 1)
+    return 16 * top * top // dwell.result["mean"]
+
+
+def case_crest_saturation(channels, progress):
+    rng = random.Random(1515)
+    segment = Segment(channels)
+    segment.config = base_config(FRAMES=0, DWELL_LENGTH=4096, SETTLE=32) \
+        + channel_config(channels, [(0.05, 3), (-0.2, 4), (0.3, 5)])
+    segment.stim = synthesize(14000, [], 3.0, rng)
+
+    # One sample in the top histogram bin a dwell, below the clip level, over a quiet input
+    spike = (1400, 1300)
+    result = segment.simulate()
+    for dwell in result.dwells[:2]:
+        entry = dwell.start + dwell.config.settle + 1000 - FIRST_BUS_CYCLE
+        segment.stim[entry] = (1,) + spike
+
+    # Trim one sample of the second dwell so that its mean power is 1024, which puts the
+    # crest factor exactly at 2^16 before saturation
+    result = segment.simulate()
+    dwell = result.dwells[1]
+    entry = dwell.start + dwell.config.settle + 2000 - FIRST_BUS_CYCLE
+    _, trim_i, trim_q = segment.stim[entry]
+    rest = dwell.power - trim_i * trim_i - trim_q * trim_q
+    wanted = 1024 * dwell.measured - rest
+    value = math.isqrt(wanted - 1) + 1
+    require(value * value < wanted + dwell.measured and value < 2000, "trim sample fits")
+    segment.stim[entry] = (1, value, 0)
+
+    result = close_segment(segment, 2)
+    quotients = [crest_quotient(d) for d in result.dwells[:2]]
+    require(all(d.result["peak"] == 255 for d in result.dwells[:2]), "peak in bin 255")
+    require(result.dwells[1].result["mean"] == 1024 and quotients[1] == 1 << 16,
+            "second dwell at 2^16")
+    require(all((1 << 16) <= q < (1 << 24) for q in quotients),
+            "crest above 16 bits, within the divider's 24-bit quotient")
+    require(all(d.result["crest"] == 65535 for d in result.dwells[:2]), "crest saturates")
+    require(not fa_steps(result), "no fast attack")
+    progress("    crest before saturation %s, mean power %s"
+             % (quotients, [d.result["mean"] for d in result.dwells[:2]]))
+    return [segment]
+
+
 CASES = [
     ("workload", case_workload,
      "Sustained traffic at full rate, four frames a dwell, three dwells, clip bursts "
@@ -674,6 +745,12 @@ CASES = [
     ("bist", case_bist,
      "Two dwells after a BIST with RUN written during the test, and six blockers "
      "whose order by power differs from their order by bin, two of them of equal power."),
+    ("first_bin_blocker", case_first_bin_blocker,
+     "A constant offset gives a blocker on bin 0 alone, then behind a stronger one on "
+     "bin 300."),
+    ("crest_saturation", case_crest_saturation,
+     "One sample in the top histogram bin over a quiet input gives a crest factor above 16 "
+     "bits, which must saturate. The second dwell lies exactly at 2^16."),
 ]
 
 

@@ -160,6 +160,9 @@ module decision_tb;
   // cycles. Fast attack makes no step, so a dwell takes 4 + 3412 cycles and
   // 640 of end processing. RUN falls 30,000 cycles after it rose, during
   // dwell 7, which still ends and queues its report.
+  // The first of these dwells has its only blocker on bin 0, equal to bin 1
+  // and one above bin 511, and a mean power of 341200 / 3412 = 100 with the
+  // peak in bin 255, so CREST = 16 * 2048 * 2048 / 100 = 671088 saturates.
   localparam int R4 = LAST + 10;        // reset in cycles R4 to R4 + 2
   localparam int D4 = R4 + 11;          // RUN rises in D4 - 1
   localparam int P4 = 4 + 3412 + 640;   // start to start
@@ -226,6 +229,13 @@ module decision_tb;
         endcase
       end
       1: return (bin == 7) ? 700000 : 1000;
+      3: begin
+        case (bin)
+          0, 1: return 5000000;
+          511: return 4999999;
+          default: return 0;
+        endcase
+      end
       default: return (bin == 256) ? 16 * 700000 : 0;
     endcase
   endfunction
@@ -295,8 +305,9 @@ module decision_tb;
       default: window_count <= (c > R4 && (c - R4) % 200 == 0) ? 7'd1 : 7'd0;
     endcase
 
-    // Measurement sums, cleared by the start step as the units do
-    case (dwell_of(c))
+    // Measurement sums, cleared by the start step as the units do, with sums of
+    // their own for the first FA_STEP 0 dwell
+    case ((c > D4 && c <= D4 + P4) ? 4 : dwell_of(c))
       0: begin
         wb_power_sum <= 40'd1923912345;
         wb_clip_count <= 24'd77;
@@ -317,6 +328,13 @@ module decision_tb;
         ch0_power_sum <= 40'h0A;
         ch1_power_sum <= 40'h0B;
         ch2_power_sum <= 40'h0C;
+      end
+      4: begin
+        wb_power_sum <= 40'd341200;
+        wb_clip_count <= 24'd0;
+        ch0_power_sum <= 40'd0;
+        ch1_power_sum <= 40'd0;
+        ch2_power_sum <= 40'd0;
       end
       default: begin
         wb_power_sum <= 40'd0;
@@ -348,6 +366,10 @@ module decision_tb;
         2: begin
           hist_peak_bin <= 8'd9;
           hist_clip_count <= 16'h0011;
+        end
+        4: begin
+          hist_peak_bin <= 8'd255;
+          hist_clip_count <= 16'h0042;
         end
         default: begin
           hist_peak_bin <= 8'd0;
@@ -611,10 +633,22 @@ module decision_tb;
       if (push) begin
         if (pushes4 % 8 == 1)
           expect_equal("FA_STEP 0 report samples", push_data[23:0], 3412);
+        if (pushes4 == 0)
+          expect_equal("first bin blockers found", push_data[19:17], 1);
+        if (pushes4 == 2)
+          expect_equal("crest saturation report word 2", push_data, {24'd100, 16'hFFFF, 8'd255, 16'h0042});
+        if (pushes4 == 6)
+          expect_equal("first bin report word 6", push_data, {9'd0, 23'd5000000, 32'd0});
         pushes4++;
       end
       if (measure && bus_valid)
         measured4++;
+
+      // Notches of the first FA_STEP 0 dwell, applied by the second start step
+      if (cycle == D4 + P4 + 2) begin
+        expect_equal("first bin notch0", notch0_word, 0);
+        expect_equal("first bin notch_enable", notch_enable, 4'h1);
+      end
     end
 
     if (cycle == D4)

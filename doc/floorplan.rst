@@ -24,7 +24,7 @@ One 512x32 macro (685.49 x 219.77)     150,650 um2
 Core area at 54%                       2,359,000 um2
 Core, 1.6 to 1                         1,943.04 x 1,217.16 um
 Die                                    1,962.24 x 1,239.84 um
-Starting utilization                   53.87%
+Starting utilization                   54.34%
 =====================================  ==============
 
 The core width is ``sqrt(1.6 * A)`` and its height ``sqrt(A / 1.6)``, rounded
@@ -33,7 +33,8 @@ the flow now holds that core (``CORE_SIZE``, 1,943.04 x 1,217.16 um) and that
 north band (``NORTH_BAND``, 366.66 um), whatever the netlist's area. The clock
 gates of release 1.2 made the scan netlist smaller (640,447 um2), which would
 have shrunk the core to 1,942.08 x 1,213.38 um and moved the middle row one
-row south. With the frozen core its starting utilization is 53.80%. The flow's buffers, the clock tree and the
+row south. With the frozen core and the antenna diodes at the macros (Macro
+rows) its starting utilization is 54.34%. The flow's buffers, the clock tree and the
 hold repair then raise the utilization, and each stage reports it.
 
 
@@ -68,6 +69,20 @@ set from the synthesized area of the units placed in it: the north band holds
 The 32 read-data flops of each macro port are placed and fixed at the macro's
 data pins before global placement, because the 512x32's read path leaves under
 0.5 ns at the slow corner.
+
+Every input pin of a macro and every read-data flop has an antenna diode
+(``sg13g2_antennanp``) beside it, placed and fixed with the flops. A macro's
+input pin charges gates inside the macro through the macro's own wire, whose
+ratio the macro LEF gives as up to 82.4 (``ANTENNAMAXAREACAR``), 41% of the
+technology LEF's limit of 200, and which the router's antenna check does not
+count. The read-data flops take their charge from a
+driver that only the macro's Metal2 pin joins. The diode beside the flop sits
+on its D side in the flop's row. The diodes of the input pins fill the next two
+rows beyond the halo, alternately, each centred on its pin where the row
+leaves room, so every diode lies within 25 um of its pin. There are 2,044
+diodes, 340 at each 256x32 and 344 at the 512x32, and they add 11,126 um2. The
+24 diodes beside the macros' clock pins move with those pins onto the macro
+taps in the clock tree stage.
 
 At the end of placement the densities are 35.6% in the west band, 46.4% in the
 north band and 34.9% in the south band.
@@ -329,7 +344,8 @@ placement blockage over every clock box on Metal2 that comes within 0.3 um of
 one of their signal pins and legalize them again, up to three rounds. The
 routed repair and the ECO stage stop if repair
 changes a clock net's pins, and the ECO stage stops on an open clock net,
-whether its extracted network falls apart or it has no wire at all. The clock
+whether its extracted network falls apart or it has no wire at all. Apart from
+the diodes beside the macros' clock pins, which the floorplan places, the clock
 nets' antenna diodes are placed in the detailed routing stage, in up to three
 rounds of repair and routing, and the later stages check and repair antennas
 with the clock nets held, so that no diode lands on a clock net after it is

@@ -38,9 +38,6 @@ proc buffer_loaded_nets {prefix} {
         set loads {}
         foreach iterm [$net getITerms] {
             if {$iterm eq $driver} continue
-
-            # Leave the clock gates on their net, because the tree's cells are dont_touch
-            if {[[$iterm getInst] isDoNotTouch]} continue
             lassign [$iterm getAvgXY] found x y
             if {!$found} {
                 lassign [[$iterm getInst] getLocation] x y
@@ -72,8 +69,18 @@ proc buffer_loaded_nets {prefix} {
             set sum_y 0
             foreach item $members {
                 lassign $item x y iterm
+
+                # Lift a clock gate's dont_touch while its enable moves onto the buffer's
+                # net, because the database refuses to rewire a dont_touch cell. The gate
+                # itself stays in place and unsized. A nand2b_1 left driving the enable
+                # of two gates 827 um apart, whose loads were all dont_touch, stopped
+                # repair_design with RSZ-3006 (run antenna_diodes).
+                set inst [$iterm getInst]
+                set kept [$inst isDoNotTouch]
+                $inst setDoNotTouch 0
                 $iterm disconnect
                 $iterm connect $load_net
+                $inst setDoNotTouch $kept
                 incr sum_x $x
                 incr sum_y $y
             }

@@ -84,7 +84,8 @@ for key, inst in sorted(memory.items()):
     if row == "south":
         check(box.yMin() == core.yMin(), f"u_mem_{key} is flush with the south core edge")
 
-# Read data flops at their DOUT pins, with nothing between
+# Read data flops at their DOUT pins, with nothing between. The antenna diode beside each
+# flop passes nothing on.
 for key, inst in sorted(memory.items()):
     box = inst.getBBox()
     distances = []
@@ -95,7 +96,7 @@ for key, inst in sorted(memory.items()):
         pin_x = box.xMin() + sum((shape.xMin() + shape.xMax()) // 2 for shape in shapes) // len(shapes)
         pin_y = box.yMin() if inst.getOrient() == "R0" else box.yMax()
         for sink in iterm.getNet().getITerms():
-            if sink.getInst() == inst:
+            if sink.getInst() == inst or sink.getInst().getMaster().getName() == "sg13g2_antennanp":
                 continue
             flop = sink.getInst().getBBox()
             is_flop = sink.getInst().getMaster().getName().startswith("sg13g2_sdf")

@@ -78,6 +78,7 @@ if {[llength $bins] != 1} {
 set bins_inst [sta::sta_to_db_inst $bins]
 set band_items [dict create west {} north {} south {}]
 set macro_items [dict create]
+set macro_diodes [dict create]
 set upper {}
 foreach iterm [[$block findNet clk_smp] getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -85,6 +86,8 @@ foreach iterm [[$block findNet clk_smp] getITerms] {
     lassign [pin_location $iterm] x y
     if {[$inst isBlock]} {
         dict lappend macro_items $inst [list $x $y $iterm]
+    } elseif {[regexp {^antenna_(\w+)_[AB]_(BIST_)?CLK$} [$inst getName] -> key]} {
+        dict lappend macro_diodes $key [list $x $y $iterm]
     } elseif {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
         lappend upper [list $x $y $iterm]
     } elseif {$x < $rows_west} {
@@ -116,14 +119,30 @@ foreach band {west north south} {
 }
 
 # Each macro takes its clock pins from a tap of its own at the pins, in the band that they
-# face. The bin-power memory's tap is balanced ahead of the registers for its read path.
+# face, and the diodes beside the pins go with them. The bin-power memory's tap is balanced
+# ahead of the registers for its read path.
+set diodes_moved 0
 foreach macro [dict keys $macro_items] {
     set items [dict get $macro_items $macro]
     lassign [centroid $items] x y
+    regexp {u_mem_(\w+?)\.} [$macro getName] -> key
+    if {[dict exists $macro_diodes $key]} {
+        set diodes [dict get $macro_diodes $key]
+        if {[llength $diodes] != [llength $items]} {
+            error "cts: [llength $diodes] diodes beside the [llength $items] clock pins of [$macro getName]"
+        }
+        lappend items {*}$diodes
+        incr diodes_moved [llength $diodes]
+        dict unset macro_diodes $key
+    }
     set name [expr {$macro eq $bins_inst ? "clk_smp_tap_bins" : "clk_smp_tap_[lindex [split [$macro getName] .] 0]"}]
     set tap [drive_items $name $macro_tap_master $items $x $y]
     lappend upper [list $x $y [$tap findITerm A]]
 }
+if {[dict size $macro_diodes] > 0} {
+    error "cts: clock pin diodes of no macro: [dict keys $macro_diodes]"
+}
+puts "cts: $diodes_moved macro clock pin diodes moved with their pins onto the macro taps"
 
 # Build the upper tree level by level, so that every tap and gate lies at the same depth.
 # Each level splits its loads into compact groups of at most 8 with a buffer at each

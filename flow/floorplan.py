@@ -176,9 +176,51 @@ for west, east in (("hist", "bins"), ("frame1_even", "frame1_odd"), ("frame0_eve
           f"{microns(right.xMin() - left.xMax()):.1f} x {microns(y_high - y_low):.1f} um")
 
 # Fix each read data flop on the first rows beyond the halo, centred on its DOUT pin,
-# because the 512x32 read path leaves under 0.5 ns and must not wait for the placer
+# because the 512x32 read path leaves under 0.5 ns and must not wait for the placer.
+# Each flop takes an antenna diode beside its D pin, and every other input pin of the
+# macro one in the next two rows, because the pin's net charges the gates inside the
+# macro with the macro's own wire, which the router's antenna check does not see.
 rows = sorted(block.getRows(), key=lambda row: row.getBBox().yMin())
 site = to_dbu(site_width)
+diode_master = tech.getDB().findMaster("sg13g2_antennanp")
+if diode_master is None:
+    sys.exit("floorplan: no sg13g2_antennanp in the library")
+diode_width = diode_master.getWidth()
+
+
+def pin_center_x(iterm):
+    box = iterm.getInst().getBBox()
+    shapes = [shape for mpin in iterm.getMTerm().getMPins() for shape in mpin.getGeometry()]
+    return box.xMin() + sum((shape.xMin() + shape.xMax()) // 2 for shape in shapes) // len(shapes)
+
+
+def pack(row_box, items):
+    positions = []
+    right = row_box.xMin()
+    for target, width in items:
+        x = max(target, right)
+        x = row_box.xMin() + -(-(x - row_box.xMin()) // site) * site
+        positions.append(x)
+        right = x + width
+    left = row_box.xMax()
+    for index in reversed(range(len(items))):
+        x = min(positions[index], left - items[index][1])
+        positions[index] = row_box.xMin() + ((x - row_box.xMin()) // site) * site
+        left = positions[index]
+    if positions and positions[0] < row_box.xMin():
+        sys.exit("floorplan: a row beyond a macro is too short for its cells")
+    return positions
+
+
+def add_diode(name, iterm, row, x):
+    diode = odb.dbInst_create(block, diode_master, name)
+    diode.findITerm("A").connect(iterm.getNet())
+    diode.setOrient(row.getOrient())
+    diode.setLocation(x, row.getBBox().yMin())
+    diode.setPlacementStatus("FIRM")
+
+
+diode_count = 0
 for key, inst in sorted(memory.items()):
     box = inst.getBBox()
     pins_south = inst.getOrient() == "R0"
@@ -188,38 +230,57 @@ for key, inst in sorted(memory.items()):
     else:
         beyond = [row for row in below_macro if row.getBBox().yMin() >= box.yMax() + to_dbu(halo)]
     flops = []
+    inputs = []
     for iterm in inst.getITerms():
         pin = iterm.getMTerm().getName()
-        if not re.fullmatch(r"[AB]_DOUT\[\d+\]", pin) or iterm.getNet() is None:
+        net = iterm.getNet()
+        if net is None or net.getSigType() in ("POWER", "GROUND"):
             continue
-        sinks = [sink for sink in iterm.getNet().getITerms() if sink.getInst() != inst]
-        if not sinks and not iterm.getNet().getBTerms():
+        if iterm.getMTerm().getIoType() == "INPUT":
+            inputs.append((pin_center_x(iterm), pin, iterm))
+            continue
+        if not re.fullmatch(r"[AB]_DOUT\[\d+\]", pin):
+            continue
+        sinks = [sink for sink in net.getITerms() if sink.getInst() != inst]
+        if not sinks and not net.getBTerms():
             continue
         if len(sinks) != 1 or not sinks[0].getInst().getMaster().getName().startswith("sg13g2_sdf"):
             sys.exit(f"floorplan: u_mem_{key}/{pin} does not drive exactly one flop")
-        shapes = [shape for mpin in iterm.getMTerm().getMPins() for shape in mpin.getGeometry()]
-        pin_x = box.xMin() + sum((shape.xMin() + shape.xMax()) // 2 for shape in shapes) // len(shapes)
-        flops.append((pin[0], pin_x, sinks[0].getInst()))
-    for port, row in (("A", beyond[0]), ("B", beyond[1])):
-        row_box = row.getBBox()
+        flops.append((pin[0], pin_center_x(iterm), pin, sinks[0]))
+
+    # Read data flops with their diodes on the D side, a row for each port that is read
+    ports = sorted({item[0] for item in flops})
+    for port, row in zip(ports, beyond):
         chosen = sorted((item for item in flops if item[0] == port), key=lambda item: item[1])
-        positions = []
-        right = row_box.xMin()
-        for _, pin_x, flop in chosen:
-            x = max(pin_x - flop.getMaster().getWidth() // 2, right)
-            x = row_box.xMin() + -(-(x - row_box.xMin()) // site) * site
-            positions.append(x)
-            right = x + flop.getMaster().getWidth()
-        left = row_box.xMax()
-        for index in reversed(range(len(chosen))):
-            width = chosen[index][2].getMaster().getWidth()
-            x = min(positions[index], left - width)
-            positions[index] = row_box.xMin() + ((x - row_box.xMin()) // site) * site
-            left = positions[index]
-        for (_, _, flop), x in zip(chosen, positions):
+        items = []
+        for _, pin_x, _, sink in chosen:
+            width = sink.getInst().getMaster().getWidth()
+            items.append((pin_x - width // 2 - diode_width, width + diode_width))
+        positions = pack(row.getBBox(), items)
+        for (_, _, pin, sink), x in zip(chosen, positions):
+            flop = sink.getInst()
+            if row.getOrient() not in ("R0", "MX"):
+                sys.exit(f"floorplan: row {row.getName()} is {row.getOrient()}, so the D side of {flop.getName()} is unknown")
+            shapes = [shape for mpin in sink.getMTerm().getMPins() for shape in mpin.getGeometry()]
+            d_x = sum((shape.xMin() + shape.xMax()) // 2 for shape in shapes) // len(shapes)
+            d_left = d_x < flop.getMaster().getWidth() // 2
+            flop_x, diode_x = (x + diode_width, x) if d_left else (x, x + flop.getMaster().getWidth())
             flop.setOrient(row.getOrient())
-            flop.setLocation(x, row_box.yMin())
+            flop.setLocation(flop_x, row.getBBox().yMin())
             flop.setPlacementStatus("FIRM")
-    print(f"floorplan: {len(flops)} read data flops of u_mem_{key} fixed at its pins")
+            add_diode(f"antenna_{key}_{re.sub(r'[][]', '_', pin).strip('_')}", sink, row, diode_x)
+            diode_count += 1
+
+    # Input pin diodes, alternating between the next two rows
+    inputs.sort(key=lambda item: item[0])
+    for offset, row in ((0, beyond[len(ports)]), (1, beyond[len(ports) + 1])):
+        chosen = inputs[offset::2]
+        positions = pack(row.getBBox(), [(pin_x - diode_width // 2, diode_width) for pin_x, _, _ in chosen])
+        for (_, pin, iterm), x in zip(chosen, positions):
+            add_diode(f"antenna_{key}_{re.sub(r'[][]', '_', pin).strip('_')}", iterm, row, x)
+            diode_count += 1
+    print(f"floorplan: {len(flops)} read data flops of u_mem_{key} fixed at its pins, "
+          f"{len(flops) + len(inputs)} antenna diodes beside its pins and flops")
+print(f"floorplan: {diode_count} antenna diodes at the macros")
 
 design.writeDb(f"{flow_dir}/2_3_floorplan.odb")

@@ -6,18 +6,24 @@ SIGNOFF_ARGS ?=
 
 .PHONY: signoff own-checks
 
-# The project's own checks: what the sign-off command does not measure
+# The project's own checks: what the sign-off command does not measure. The strict antenna
+# deck runs beside the others, because it takes about half an hour.
 own-checks: gds
 	@echo "signoff: own checks"
 	@status=0; \
+	mkdir -p $(ANTENNA_DIR); \
+	$(MAKE) --no-print-directory antenna-strict > $(ANTENNA_DIR)/own_check.log 2>&1 & antenna=$$!; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory unit || status=1; \
+	$(MAKE) --no-print-directory fault-tests || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory reports-final || status=1; \
 	$(MAKE) --no-print-directory clock-wiring || status=1; \
 	$(MAKE) --no-print-directory mutant-proofs || status=1; \
 	python3 $(FLOW_SRC)/spef_opens.py --check $(F)/6_final.spef || status=1; \
 	$(OPENROAD) -python $(FLOW_SRC)/check_floorplan.py $(F)/3_3_place.odb || status=1; \
+	wait $$antenna || status=1; \
+	cat $(ANTENNA_DIR)/own_check.log; \
 	if [ $$status -ne 0 ]; then echo "signoff: own checks: FAIL"; else echo "signoff: own checks: PASS"; fi; \
 	exit $$status
 

@@ -26,8 +26,8 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 
 # Clock trees are built, and port budgets count from the register nearest the mean clock arrival
 set_propagated_clock [all_clocks]
-set sample [list -clock clk_smp -reference_pin [get_pins {u_decision.u_search.power_prev\[12\]_reg/CLK}]]
-set config [list -clock clk_cfg -reference_pin [get_pins {u_reg_port.hold_wdata\[10\]_reg/CLK}]]
+set sample [list -clock clk_smp -reference_pin [get_pins {u_decision.fast_steps\[1\]_reg/CLK}]]
+set config [list -clock clk_cfg -reference_pin [get_pins {u_reg_port.reg_rdata\[30\]_reg/CLK}]]
 
 # Scan chains 0 to 6 on clk_smp, chain 7 on clk_cfg
 set_input_delay {*}$sample -max 20.0 [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]

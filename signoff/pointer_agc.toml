@@ -45,6 +45,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace every flop before the power grid, and chains are stitched by location after global placement"
 
+# One-line faults of the blocker search and the crest factor, each caught by its own case
+[[fault]]
+patch = "tests/faults/search_skips_bin0.patch"
+fails = "bench:run/test=dwell_n1+first_bin_blocker"
+
+[[fault]]
+patch = "tests/faults/crest_needs_overflow.patch"
+fails = "bench:run/test=burst+crest_saturation"
+
 [power]
 workload = "test=workload"
 

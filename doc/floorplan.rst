@@ -229,8 +229,10 @@ while its outputs have over 1 ns to spare is clocked late through one
 placement of run ``clock_power_f`` this took 6 of the mixer's ``cos_q``
 registers from -0.27 to -0.08 ns, with over 5 ns after them, and moved the
 latest estimated sink from 2.080 to 2.134 ns (run ``clock_power_g``). In run
-``release_1_4`` the repair at the tree stage ended at +0.030 ns of setup, so
-no register was clocked late.
+``release_1_5`` the repair at the tree stage left -0.014 ns of setup, and one
+register of the leaf ``clk_sub_clk_smp_tap_north_1_net_0_11_net`` was clocked
+late, after which the stage ended at +0.010 ns. In run ``release_1_4`` no
+register was clocked late.
 
 Clock net rule
 ~~~~~~~~~~~~~~

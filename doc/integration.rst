@@ -8,9 +8,10 @@ with six two-port SRAM macros inside. It runs almost entirely on ``clk_smp``
 in your chip. The behaviour at the ports and the registers is given in the
 Pointer-AGC interface description.
 
-The views of record come from commit ``8b0d934`` and were rebuilt and signed
-off in run ``release_1_4`` (``runs/28_release_1_4.rst``). Release 1.3's views
-(commit ``ebaf056``, run ``release_1_3``) are superseded.
+The views of record are those of release 1.5, commit ``215bd50`` (written in
+run ``antenna_diodes`` and committed in ``59c9ba3``), and were rebuilt and
+signed off in run ``release_1_5`` (``runs/30_release_1_5.rst``). Release 1.4's views
+(commit ``8b0d934``, run ``release_1_4``) are superseded.
 
 
 Views
@@ -161,23 +162,23 @@ sample timing against it. Use the figures below, or the ``min_clock_tree_path`` 
 ``max_clock_tree_path`` arcs of the Liberty models, in your own balancing.
 
 ==========================================  =======  ===========================
-``clk_smp`` at the slow corner              Limit    Run ``release_1_4``
+``clk_smp`` at the slow corner              Limit    Run ``release_1_5``
 ==========================================  =======  ===========================
-Insertion delay, latest register            2.7 ns   2.248 ns
-Skew, own clock report                      0.6 ns   0.459 ns
-Mean arrival at the registers (sign-off)             1.953 ns
+Insertion delay, latest register            2.7 ns   2.156 ns
+Skew, own clock report                      0.6 ns   0.410 ns
+Mean arrival at the registers (sign-off)             1.889 ns
 ==========================================  =======  ===========================
 
-The mean arrival was 1.255 ns at the typical corner and 0.868 ns at the fast
+The mean arrival was 1.212 ns at the typical corner and 0.836 ns at the fast
 corner. The skew counts every register and the 12 macro clock pins. The macros
-are clocked on purpose ahead of the registers (their clock pins at 1.789 to
-1.883 ns), so the registers alone spread over 0.307 ns (1.941 to 2.248 ns).
+are clocked on purpose ahead of the registers (their clock pins at 1.746 to
+1.856 ns), so the registers alone spread over 0.259 ns (1.897 to 2.156 ns).
 
 ``clk_cfg`` runs at up to 40 MHz and has no phase or frequency relation to
 ``clk_smp``. Do not balance the two clocks against each other. Every
 crossing goes through the block's own synchronizers and held registers, and
 the block's constraints bound each crossing to one sample period. The mean
-``clk_cfg`` arrival at the slow corner was 0.866 ns in run ``release_1_4``. In scan shift both clocks run at 25 MHz.
+``clk_cfg`` arrival at the slow corner was 0.857 ns in run ``release_1_5``. In scan shift both clocks run at 25 MHz.
 
 ``rst_smp_n`` and ``rst_cfg_n`` are active low. You may assert each one at any
 time, without a clock. The block releases each through a two-flop
@@ -286,16 +287,16 @@ constraints' 10 fF on every output. It writes the worst slack of each port
 against each clock into the ``.ports`` file beside the model. The slack of
 each relation above must lie within the tolerance below of the slack in that
 file, so an arc that is wrong in either direction fails. The differences come
-from the six models written from the final database of run ``release_1_4``,
+from the six models written from the final database of run ``release_1_5``,
 in ns, model less timing. The shift models give the
 same figures as the functional ones.
 
 ============  =================  =================  =================  =========
 Check         Slow               Typical            Fast               Tolerance
 ============  =================  =================  =================  =========
-Input setup   +0.017 to +0.020   +0.013 to +0.017   +0.012 to +0.015   0.05
-Input hold    +0.019 to +0.022   +0.013 to +0.019   +0.009 to +0.017   0.05
-Output        -0.018 to +0.061   -0.016 to +0.033   -0.014 to +0.014   0.08
+Input setup   +0.017 to +0.019   +0.012 to +0.016   +0.010 to +0.014   0.05
+Input hold    +0.017 to +0.021   +0.014 to +0.018   +0.011 to +0.015   0.05
+Output        -0.017 to +0.031   -0.015 to +0.016   -0.013 to +0.006   0.08
 ============  =================  =================  =================  =========
 
 The inputs lie above the timing by a fixed amount for each corner and clock,
@@ -303,8 +304,8 @@ because the timing launches an input at the late or early clock arrival of the
 reference register, and the model at the mean arrival. The outputs lie on both
 sides, because the model adds the load to the output buffer as a lumped
 capacitance, while the timing sees it through the resistance of the port net.
-An arc that is 0.2 ns off leaves its difference at least 0.139 ns from zero,
-over 1.7 times the output tolerance and over 2.7 times the input one.
+An arc that is 0.2 ns off leaves its difference at least 0.169 ns from zero,
+over twice the output tolerance and over three times the input one.
 
 The models give the latest clock-to-output only. Your hold check at a register
 that a block output feeds must therefore rest on the output budgets' minimum
@@ -313,27 +314,27 @@ of 0, and not on the model's arc.
 The fast models give the hold that each input needs at the block's pin after
 the clock edge there. A budget minimum of 0 leaves M - U_hold - H of it to
 your own path. The figures below come from the fast functional model of run
-``release_1_4``. The shift models give the same holds.
+``release_1_5``. The shift models give the same holds.
 
 ============================  ========  ==============  ===================
 Inputs                        Clock     Hold at pin     Left by the budget
 ============================  ========  ==============  ===================
-``smp_data``                  clk_smp   0.483 ns        0.315 ns
-``smp_valid``                 clk_smp   0.424 ns        0.375 ns
-``rpt_ready``                 clk_smp   0.470 ns        0.328 ns
-``bist_start``                clk_smp   0.435 ns        0.364 ns
-``scan_in`` bits 0 to 6       clk_smp   0.647 ns        0.152 ns
-``scan_en``                   clk_smp   0.542 ns        0.257 ns
-``reg_req``                   clk_cfg   0.147 ns        0.164 ns
-``reg_write``                 clk_cfg   -0.022 ns       0.334 ns
-``reg_addr``                  clk_cfg   -0.022 ns       0.333 ns
-``reg_wdata``                 clk_cfg   -0.011 ns       0.323 ns
-``scan_in[7]``                clk_cfg   -0.079 ns       0.391 ns
-``scan_en``                   clk_cfg   -0.421 ns       0.733 ns
+``smp_data``                  clk_smp   0.612 ns        0.155 ns
+``smp_valid``                 clk_smp   0.386 ns        0.382 ns
+``rpt_ready``                 clk_smp   0.402 ns        0.366 ns
+``bist_start``                clk_smp   0.441 ns        0.327 ns
+``scan_in`` bits 0 to 6       clk_smp   0.618 ns        0.149 ns
+``scan_en``                   clk_smp   0.480 ns        0.288 ns
+``reg_req``                   clk_cfg   0.126 ns        0.185 ns
+``reg_write``                 clk_cfg   -0.026 ns       0.337 ns
+``reg_addr``                  clk_cfg   -0.015 ns       0.326 ns
+``reg_wdata``                 clk_cfg   -0.011 ns       0.322 ns
+``scan_in[7]``                clk_cfg   -0.009 ns       0.320 ns
+``scan_en``                   clk_cfg   -0.358 ns       0.669 ns
 ============================  ========  ==============  ===================
 
-The mean register arrival M of that model is 0.8483 ns for ``clk_smp`` and
-0.3616 ns for ``clk_cfg``. It lies below sign-off's figures under Clocks and
+The mean register arrival M of that model is 0.8177 ns for ``clk_smp`` and
+0.3610 ns for ``clk_cfg``. It lies below sign-off's figures under Clocks and
 resets because sign-off counts the ``sg13g2_buf_4`` that drives the clock pin
 in the block's constraints.
 
@@ -348,13 +349,13 @@ block's TopMetal1 stripes. The block's sign-off took its stripes as ideal
 supplies.
 
 =====================================  =====  ===============================
-Figure                                 Limit  Run ``release_1_4``
+Figure                                 Limit  Run ``release_1_5``
 =====================================  =====  ===============================
-Static IR drop, ``VDD``, estimate      3%     0.064% (0.77 mV)
-Static IR drop, ``VSS``, estimate      3%     0.062% (0.75 mV)
-Left to your grid, each rail           3%     2.94%
-Workload power, typical, estimate             44.4 mW (SRAMs 9.5 mW, clock
-                                              tree 7.7 mW)
+Static IR drop, ``VDD``, estimate      3%     0.075% (0.90 mV)
+Static IR drop, ``VSS``, estimate      3%     0.075% (0.90 mV)
+Left to your grid, each rail           3%     2.92%
+Workload power, typical, estimate             44.3 mW (SRAMs 9.5 mW, clock
+                                              tree 7.6 mW)
 =====================================  =====  ===============================
 
 The power comes from the testbench's workload run (sustained full-rate
@@ -384,7 +385,7 @@ Pin            Value  Effect
 =============  =====  =========================================================
 
 ==========  ===============  ================  ========  ============================
-Chain       Input            Output            Clock     Length in ``release_1_4``
+Chain       Input            Output            Clock     Length in ``release_1_5``
 ==========  ===============  ================  ========  ============================
 0 to 6      ``scan_in[i]``   ``scan_out[i]``   clk_smp   787 flops each
 7           ``scan_in[7]``   ``scan_out[7]``   clk_cfg   84 flops
@@ -407,13 +408,13 @@ release that comes shortly after a clock edge. Hold both resets high while the
 test clocks run, in shift and in capture. To reset the flops in scan mode,
 assert and release a reset with both clocks stopped, and release it at least
 the time below ahead of the next rising edge of its clock. The figures come
-from the shift models of run ``release_1_4``.
+from the shift models of run ``release_1_5``.
 
 =============  ========  ==============  ==============
 Reset          Clock     Release, slow   Release, fast
 =============  ========  ==============  ==============
-``rst_smp_n``  clk_smp   3.443 ns        1.151 ns
-``rst_cfg_n``  clk_cfg   0.390 ns        0.112 ns
+``rst_smp_n``  clk_smp   3.134 ns        1.038 ns
+``rst_cfg_n``  clk_cfg   0.403 ns        0.115 ns
 =============  ========  ==============  ==============
 
 ``rst_smp_n`` also reaches the register port as data in the ``clk_cfg``

@@ -81,3 +81,6 @@ release_1_3,2026-12-22,ebaf056,signoff,0.394,0.000,0.064,0,0,1349901,"make signo
 port_repair_candidate,2026-12-23,f3e16de,6_final,0.200,0.000,0.050,0,0,,"make views THREADS=14 on the working tree of f3e16de with an empty build/: every stage from synthesis; global route slow setup -0.720 ns; 0 router violations; routed repair 0 markers inside held clock nets; ECO 11 buffers on 5 nets, 16 nets routed again; final slow setup +0.200 hold +0.200, fast setup +2.550 hold +0.050; 1524 clock nets, own clock report 2.248 ns insertion and 0.459 ns skew; view check PASS; its views committed in 8b0d934"
 clean_1_4_cache,2026-12-23,8b0d934,signoff,0.374,0.000,0.071,0,0,1352928,"make signoff THREADS=14 SIGNOFF_ARGS=--record in a fresh clone outside the project's folder with an empty build/ (4080 s): SIGNOFF PASS 29 passed with lock not applicable (no locked limits beside the clone), every own check passing; figures as release_1_4; not the release"
 release_1_4,2026-12-23,8b0d934,signoff,0.374,0.000,0.071,0,0,1352928,"make signoff THREADS=14 SIGNOFF_ARGS=--record in a fresh clone with an empty build/ (4010 s): SIGNOFF PASS with 30 checks and every own check passing; workload power 44.438 mW, clock network 7.739 mW over 1530 drivers; clock wiring 0 touched after detailed routing on 1524 clock nets; own clock report 2.248 ns insertion and 0.459 ns skew; clock-pin slew 74.5 ps; 9 of 9 views equal; IR 0.064%; 28/30 and 18/20 mutants; release bars (--release -j 14) SIGNOFF PASS 31 passed in 469 s, its DRC without the kit's extra rules (over 10,000 cells)"
+antenna_1_4_rebuild,2026-12-23,5212eaa,6_final,,,,0,0,1352928,"make gds THREADS=8 of release 1.4's flow and RTL with an empty build/, then make antenna-strict on its GDS (586 s at 4 threads): 68 markers over 220 from 16 gates inside the four frame memories, worst 263.0 on Metal4, and 54 markers from 14 gates between 200 and 220; the router's check 0 nets; strict check FAIL"
+antenna_diodes,2026-12-23,59c9ba3,6_final,0.040,0.000,0.050,0,0,1363353,"make views THREADS=14 of the working tree with an empty build/: 2044 antenna diodes at the macros fixed in the floorplan, starting utilization 54.34%; global route slow setup -1.020 ns; 0 router violations; routed repair first stopped on RSZ-3006 (a clock gate enable with only dont_touch loads), rerun from the routed repair after flow/buffer_loaded_nets.tcl rewired such enables; final slow setup +0.040 hold +0.250, fast hold +0.050; 1489 clock nets held; strict antenna deck on the final GDS 0 markers over 220, 4 standard-cell gates at 200.1 (446 s); view check PASS; its views committed in 59c9ba3"
+release_1_5,2026-12-23,215bd50,signoff,0.344,0.000,0.069,0,0,1363353,"make signoff THREADS=14 SIGNOFF_ARGS=--record in a fresh clone with an empty build/ (4288 s): SIGNOFF PASS with 31 checks (faults 2 of 2 among them) and every own check passing; strict antenna deck 0 gates over 220, 4 at 200.1 (549 s); 2044 antenna diodes at the macros; workload power 44.291 mW, clock network 7.570 mW over 1495 drivers; clock wiring 0 touched after detailed routing on 1489 clock nets; own clock report 2.156 ns insertion and 0.410 ns skew; clock-pin slew 76.2 ps; 9 of 9 views equal; IR 0.075%; 28/30 and 18/20 mutants; release bars (--release -j 14) SIGNOFF PASS 32 passed in 531 s, its DRC without the kit's extra rules (over 10,000 cells)"

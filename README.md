@@ -10,66 +10,72 @@ after the sample, and all measurement freezes while the analog gain settles.
 It is hardened as one flat IHP SG13G2 block, `pointer_agc`, with six two-port
 SRAM macros.
 
-![Routed pointer_agc of release 1.4, 1,962 x 1,240 um, written with the GDS (flow/stream_gds.py) in run release_1_4](runs/routed_1_4.png)
+![Routed pointer_agc of release 1.5, 1,962 x 1,240 um, written with the GDS (flow/stream_gds.py) in run release_1_5](runs/routed_1_5.png)
 
-**Sign-off status:** release 1.4 is signed off. One `make signoff
-THREADS=14 SIGNOFF_ARGS=--record` in a fresh clone of commit `8b0d934` with an
-empty `build/` gave `SIGNOFF PASS pointer_agc: 30 passed` with every own check
-passing (run `release_1_4`, `runs/28_release_1_4.rst`), and the release bars
-(`signoff run --release`) on the same build gave `SIGNOFF PASS pointer_agc: 31
-passed`. Release 1.4 is release 1.3 with the register port and fast attack
-repaired (`runs/27_port_repair.rst`): no acknowledge before a write has
-landed, one access and one acknowledge for each request across a `clk_smp`
-reset, a read result that holds still until `clk_cfg` has taken it, and no
-fast-attack step when `FA_STEP` is 0. The new RTL was laid out anew from
-synthesis with the flow of release 1.3.
+**Sign-off status:** release 1.5 is signed off. One `make signoff
+THREADS=14 SIGNOFF_ARGS=--record` in a fresh clone of commit `215bd50` with an
+empty `build/` gave `SIGNOFF PASS pointer_agc: 31 passed` with every own check
+passing (run `release_1_5`, `runs/30_release_1_5.rst`), and the release bars
+(`signoff run --release`) on the same build gave `SIGNOFF PASS pointer_agc: 32
+passed`. Release 1.5 is
+release 1.4 with an antenna diode beside every macro input pin and every
+read-data flop, so that the strict antenna deck (`make antenna-strict`), which
+counts the gates and wire inside the macros, finds no gate over its limit
+(`runs/29_antenna_diodes.rst`). It also has test cases, unit checks and
+sign-off faults for two one-line faults of the blocker search and the crest
+factor (`doc/verification.rst`, Fault tests). Its RTL is release 1.4's.
 
-Release 1.3 (commit `ebaf056`, run `release_1_3`, `runs/26_release_1_3.rst`)
-routed around the held clock nets in sessions of their own. Release 1.2
-(commit `065401c`, run `release_1_2`, `runs/24_release_1_2.rst`) recovered
-clock and register power: workload power 44.4 mW against the goal of 54.0 mW
-(60.6 mW in release 1.1). Releases 1.3, 1.2, 1.1 (commit `eb7ef18`, run
-`release_1_1`, `runs/21_release_1_1.rst`) and 1.0 (commit `906b71a`, run
-`release_1_0`, `runs/17_release.rst`) stay buildable and recorded.
+Release 1.4 (commit `8b0d934`, run `release_1_4`, `runs/28_release_1_4.rst`)
+repaired the register port and fast attack. Release 1.3 (commit `ebaf056`,
+run `release_1_3`, `runs/26_release_1_3.rst`) routed around the held clock
+nets in sessions of their own. Release 1.2 (commit `065401c`, run
+`release_1_2`, `runs/24_release_1_2.rst`) recovered clock and register power.
+Releases 1.4, 1.3, 1.2, 1.1 (commit `eb7ef18`, run `release_1_1`,
+`runs/21_release_1_1.rst`) and 1.0 (commit `906b71a`, run `release_1_0`,
+`runs/17_release.rst`) stay buildable and recorded. The layout of release 1.4
+fails the strict antenna deck (16 gates inside the frame memories at ratios
+up to 263 against 200, run `antenna_1_4_rebuild`).
 
 ## Targets and results
 
-The column "Release 1.4" comes from run `release_1_4` (`runs/28_release_1_4.rst`),
-the column "Release 1.3" from run `release_1_3` (`runs/26_release_1_3.rst`), each
+The column "Release 1.5" comes from run `release_1_5` (`runs/30_release_1_5.rst`),
+the column "Release 1.4" from run `release_1_4` (`runs/28_release_1_4.rst`), each
 one `make signoff THREADS=14 SIGNOFF_ARGS=--record` in a fresh clone with an
 empty `build/`, every stage built in that run. Figures in brackets are release
-1.2's (run `release_1_2`, `runs/24_release_1_2.rst`), given where they moved.
+1.3's (run `release_1_3`, `runs/26_release_1_3.rst`), given where they moved.
 The sine SFDR comes from `make model` (`runs/sine_sfdr.txt`), and the outline
 from `doc/floorplan.rst`, which the floorplan script computes on every run.
-The RTL of release 1.4 is that of commit `f3e16de`, and the RTL of releases 1.3
-and 1.2 that of commit `baeddb9`.
+The RTL of releases 1.5 and 1.4 is that of commit `f3e16de`, and the RTL of
+release 1.3 that of commit `baeddb9`.
 
-| Target | Limit | Release 1.4 | Release 1.3 [1.2] | Source |
+| Target | Limit | Release 1.5 | Release 1.4 [1.3] | Source |
 |---|---|---|---|---|
-| Sample clock, setup, slow corner, 5% OCV | 8.138 ns | +0.374 ns (worst of both modes and all corners) | +0.394 ns [+0.394] | sign-off `slack` |
-| Hold, every corner and mode | 0 | +0.071 ns (fast corner) | +0.064 ns [+0.067] | sign-off `slack` |
-| `clk_smp` insertion delay, slow corner | 2.7 ns | 2.248 ns (own report); sign-off mean arrival at the port registers 1.953 ns | 2.138 ns; 1.896 ns [2.135; 1.896] | `flow/clock_report.tcl`, sign-off `clocks` |
-| `clk_smp` skew, slow corner | 0.6 ns | 0.459 ns (own report, every register and the 12 macro clock pins) | 0.397 ns [0.395] | `flow/clock_report.tcl` |
-| Clock nets after detailed routing | none touched | 0 of 1,524 rewired, rebuffered, opened or off their rule at each stage; 0 width and 0 spacing misses of the rule in the final database | none touched, 0 misses, 1,491 nets | own `clock-wiring` |
-| Clock change from detailed routing to the final database | explained over 20 ps | -1 ps insertion, -1 ps skew, at the routed repair | -9 ps, -9 ps [-12, -11] | `flow/clock_report.tcl` |
-| Clock-pin slew, typical | 150 ps | 74.5 ps | 78.0 ps [78.1] | sign-off `clocks` |
+| Sample clock, setup, slow corner, 5% OCV | 8.138 ns | +0.344 ns (worst of both modes and all corners) | +0.374 ns [+0.394] | sign-off `slack` |
+| Hold, every corner and mode | 0 | +0.069 ns (fast corner) | +0.071 ns [+0.064] | sign-off `slack` |
+| `clk_smp` insertion delay, slow corner | 2.7 ns | 2.156 ns (own report); sign-off mean arrival at the port registers 1.889 ns | 2.248 ns; 1.953 ns [2.138; 1.896] | `flow/clock_report.tcl`, sign-off `clocks` |
+| `clk_smp` skew, slow corner | 0.6 ns | 0.410 ns (own report, every register and the 12 macro clock pins) | 0.459 ns [0.397] | `flow/clock_report.tcl` |
+| Clock nets after detailed routing | none touched | 0 of 1,489 rewired, rebuffered, opened or off their rule at each stage; 0 width and 0 spacing misses of the rule in the final database | none touched, 0 misses, 1,524 nets | own `clock-wiring` |
+| Clock change from detailed routing to the final database | explained over 20 ps | -11 ps insertion, +1 ps skew, at the routed repair | -1 ps, -1 ps [-9, -9] | `flow/clock_report.tcl` |
+| Clock-pin slew, typical | 150 ps | 76.2 ps | 74.5 ps [78.0] | sign-off `clocks` |
 | Slew, capacitance, fanout | Liberty, 8 | no miss | no miss | sign-off `electrical` |
-| Static IR drop | 3% per rail | 0.064% VDD, 0.062% VSS | 0.072%, 0.067% [the same] | sign-off `ir` |
+| Static IR drop | 3% per rail | 0.075% VDD, 0.075% VSS | 0.064%, 0.062% [0.072%, 0.067%] | sign-off `ir` |
 | DRC, LVS, router | no marker | 0 markers, clean, 0; no marker inside a held clock net | the same | sign-off `drc`, `lvs`, `routing` |
 | Antenna | no violation | 0 nets | 0 nets | sign-off `antenna` |
+| Antenna with the gates and wire inside the macros, a diode counted from the metal that joins it | ratio 200, 220 may stand | 0 gates over 220; 4 gates of one standard-cell net at 200.1 | 16 gates over 220 inside the frame memories, worst 263.0 (run `antenna_1_4_rebuild`) | own `make antenna-strict` |
 | Die area (goal) | 2,440,000 um2 | 2,432,864 um2 | 2,432,864 um2 | sign-off `goals` |
-| Workload power, typical (goal) | 54.0 mW | 44.4 mW (44.438) | 44.4 mW (44.365) [44.365] | sign-off `power`, `goals` |
-| Clock network power, typical | 15.0 mW | 7.739 mW | 7.598 mW [7.597] | own `make power-table` |
-| Cells | about 33,000 | 34,315 logic cells, `CHANNELS` = 1 | 34,156 [34,156] | sign-off `size`, `runs/synth_counts.rst` |
+| Workload power, typical (goal) | 54.0 mW | 44.3 mW (44.291) | 44.4 mW (44.438) [44.365] | sign-off `power`, `goals` |
+| Clock network power, typical | 15.0 mW | 7.570 mW | 7.739 mW [7.598] | own `make power-table` |
+| Cells | about 33,000 | 34,315 logic cells, `CHANNELS` = 1, and 2,044 antenna diodes at the macros | 34,315 [34,156] | sign-off `size`, `runs/synth_counts.rst` |
 | FFT frame and bin-power update | 2,900 cycles | 2,617 | 2,617 | bench `workload` |
 | Fast attack, port to port | 6 cycles | 5 | 5 | bench `workload` |
 | Random gain steps inside dwells, bit for bit | model | all twelve runs pass | all twelve runs pass | bench `gain_steps+write_at_start` and the other runs |
-| Register port across resets, `FA_STEP` 0 | the interface description | 0 of 1,426 placements fail; `FA_STEP` 0 dwells end and report | fail 30, 192, 19 and 20 placements; no report at `FA_STEP` 0 | `make unit`, `make unit-before` |
+| Register port across resets, `FA_STEP` 0 | the interface description | 0 of 1,426 placements fail; `FA_STEP` 0 dwells end and report | the same [fail 30, 192, 19 and 20 placements; no report at `FA_STEP` 0] | `make unit`, `make unit-before` |
+| Blocker on bin 0, crest factor above 16 bits | the specification | both cases pass; each one-line fault fails its case and the decision bench, and is caught by sign-off's `faults` | no test (each fault passed every CI test) | `make fault-tests`, sign-off `faults` |
 | Sine and cosine SFDR | 72 dBc | 74.07 dBc, worst of 28 words | 74.07 dBc | `runs/sine_sfdr.txt` |
-| Starting utilization | 54% | 53.87% (57.2% routed) | 53.80% (57.1% routed) [the same] | floorplan stage, sign-off `placement` |
+| Starting utilization | 54% | 54.34% with the diodes (57.6% routed) | 53.87% (57.2% routed) [53.80%] | floorplan stage, sign-off `placement` |
 | Aspect ratio, long side east-west | 1.6:1 | 1,943 x 1,217 um core | 1,943 x 1,217 um core | `doc/floorplan.rst` |
-| Freeze coverage, enable and sample bus, per unit | met | 1,176 measurement registers of the specification's table: 2 frozen directly, 1,174 behind 17 frozen clock gates, none missing; enable worst setup +1.12 ns, worst hold +0.09 ns (fast) | as release 1.2 [none missing, +0.84 ns, +0.17 ns] | own `freeze_report` |
-| 512x32 and 256x32 read paths | met | 512x32 +0.67 ns, 256x32 +1.98 ns at least (slow setup) | +0.73 ns, +1.99 ns [the same] | own `sram_path_report` |
+| Freeze coverage, enable and sample bus, per unit | met | 1,176 measurement registers of the specification's table: 2 frozen directly, 1,174 behind 19 frozen clock gates, none missing; enable worst setup +0.80 ns, worst hold +0.11 ns (fast) | 1,174 behind 17 gates, none missing, +1.12 ns, +0.09 ns | own `freeze_report` |
+| 512x32 and 256x32 read paths | met | 512x32 +0.73 ns, 256x32 +1.95 ns at least (slow setup) | +0.67 ns, +1.98 ns [+0.73, +1.99] | own `sram_path_report` |
 | Hand-off views equal to the rebuild | equal | 9 of 9 equal (functional and shift Liberty at three corners, LEF, two SDC) | 9 of 9 equal | sign-off `rebuilt` |
 
 ## Status
@@ -94,14 +100,20 @@ Closed:
   20 control mutants were caught, and in `release_1_2`, on the RTL with the
   new clock gates, 28 of 30 and 18 of 20, and in `release_1_4`, on the
   repaired RTL, 28 of 30 and 18 of 20 again, with survivors 27, 32, 90 and
-  101. Survivors 27, 28, 90 and 100 (101 in the newer draws) are proved to
-  change no port by `make mutant-proofs` (`doc/verification.rst`, Mutants),
-  which runs among the own checks of `make signoff` and fails it when a proof
-  fails or is not decided. Survivor 32 is proved so after release 1.4: the
-  proof (`tests/formal/miter_32.sv`) was added to `make mutant-proofs` after
-  the release record and is not part of release 1.4's own checks; its three
-  tasks pass, fail and pass as required (`doc/verification.rst`, Mutant
-  proofs).
+  101, and in `release_1_5`, with the two new cases, the same. Survivors 27,
+  28, 32, 90 and 100 (101 in the newer draws) are proved to change no port by
+  `make mutant-proofs` (`doc/verification.rst`, Mutants), which runs among
+  the own checks of `make signoff` and fails it when a proof fails or is not
+  decided. Release 1.5's own checks ran all five proofs.
+- Fault tests (`doc/verification.rst`, Fault tests): the cases
+  `first_bin_blocker` (played in the `dwell_n1` run) and `crest_saturation`
+  (in the `burst` run) and two checks of the decision bench catch a blocker
+  search that never checks bin 0 and a crest factor that saturates only when
+  the divider overflows. `make fault-tests` makes a copy of the RTL with each
+  fault and passes only when the RTL passes and each copy fails its own tests,
+  and sign-off's `faults` check plants each patch of `tests/faults` and finds
+  it caught by its bench run (2 of 2 in run `release_1_5`). The fault tests
+  run in CI and among the own checks.
 - Unit benches (`make unit`): the register port under Verilator and Icarus,
   the report FIFO, the memory BIST and the decision unit, with a sweep for
   each repaired defect of the register port and the `FA_STEP` = 0 dwells.
@@ -126,11 +138,11 @@ Closed:
   and the ECO stage lock every clock cell, keep repair off the tree and the
   registers' sizes, and route around the clock nets held as fixed shapes with
   their rule's spacing; the ECO stage stops on any open clock net, in the SPEF
-  or without a wire. In runs `release_1_1`, `release_1_2` and `release_1_4`
-  `make clock-wiring` counted 0 clock nets rewired, rebuffered, opened or taken off
-  their rule at each stage after the detailed routing, and no width or spacing
-  miss of the rule in the final database; insertion and skew moved by 5 ps,
-  12 ps and 1 ps.
+  or without a wire. In runs `release_1_1`, `release_1_2`, `release_1_4` and
+  `release_1_5` `make clock-wiring` counted 0 clock nets rewired, rebuffered,
+  opened or taken off their rule at each stage after the detailed routing, and
+  no width or spacing miss of the rule in the final database; insertion moved
+  by 5 ps, 12 ps, 1 ps and 11 ps.
 - Clock and register power (release 1.2): the power table of release 1.1 by
   group, clock class, gate, unit and macro (`runs/22_power.rst`), the tree
   derived from it (`doc/floorplan.rst`, Clock tree), its review (DR20 to DR28),
@@ -156,7 +168,16 @@ Closed:
 - Freeze report (`flow/freeze_report.tcl`): walks each frozen clock gate to
   its registers and checks every register of the specification's freeze table
   (`runs/19_freeze_coverage.rst`).
+- Antenna diodes at the macros (`doc/floorplan.rst`, Macro rows;
+  `runs/29_antenna_diodes.rst`): one beside each of the 1,852 macro input
+  pins and each of the 192 read-data flops, fixed with the floorplan. The
+  strict antenna deck (`make antenna-strict`, derived from the kit's deck so
+  that a diode protects a gate only from the metal that joins it, run on the
+  GDS with the gates and wire inside the macros) fails on any ratio over 220.
+  It fails release 1.4's layout with 16 gates (worst 263.0) and passes release
+  1.5's with 0 over 220 and four gates of one standard-cell net at 200.1.
 - Own checks in `make signoff`, each seen to fail once on a bad input:
+  strict antenna deck, fault tests,
   four-state reset check, unit benches, scan shift through all eight chains, clock report,
   freeze coverage and slack per unit, SRAM read paths, clock wiring, mutant
   proofs, open nets in the final SPEF, the floorplan, the view check, and the
@@ -168,7 +189,8 @@ Closed:
   (482 s), on `b1748c4`, after the release 1.3 commit `ebaf056` (447 s;
   the commits between them change only documents and run records), and on
   `f3e16de`, the repaired RTL of release 1.4 (518 s), and on `5a69048`, after
-  the release 1.4 record and the proof of survivor 32 (297 s).
+  the release 1.4 record and the proof of survivor 32 (297 s), and on
+  `215bd50`, release 1.5's commit (330 s).
 
 Open:
 - The clock nets are routed in the same detailed routing pass as the signals,
@@ -180,9 +202,11 @@ Open:
 - The late clocking of registers that still miss setup after the tree's
   repair (commit `c4923e1`, `doc/floorplan.rst`, Balancing) was judged at the
   tree stage and global route only, and was not part of the review of the new
-  tree (`doc/design_review.rst`, DR20 to DR28). In run `release_1_4` the
-  tree's repair ended at +0.030 ns of setup, so no register was clocked late
-  and the final database holds no such delay buffer.
+  tree (`doc/design_review.rst`, DR20 to DR28). In run `release_1_5` it
+  clocked one register late (-0.014 ns of setup after the tree's repair,
+  +0.010 ns after it); sign-off's setup, hold and clock checks passed with
+  that delay buffer in place. In run `release_1_4` no register was clocked
+  late.
 - In the trial run `clock_taps` sign-off's LVS found one short that neither
   the router nor a KLayout connectivity trace of the GDS found. The cause is
   not known. It did not recur in runs `release_1_0`,
@@ -195,8 +219,12 @@ Open:
 - Mutant survivors 27, 28, 32, 90 and 100 (101 in the newer draws) remain in
   the locked testbench. Each is proved to change no port by
   `make mutant-proofs` (`doc/verification.rst`, Survivors), which
-  `make signoff` runs and CI does not. Release 1.4's own checks ran the proofs
-  of 27, 28, 90 and 100 only.
+  `make signoff` runs and CI does not.
+- The strict antenna deck is not the kit's own deck, and its limit of 220 is
+  the ratio that may stand under it, not a rule of the kit. No trial showed
+  which of the 2,044 diodes it needs. The overflow half of the crest factor's
+  saturation is reached only together with a quotient above 16 bits
+  (`doc/verification.rst`, Limits of the bench).
 
 ## Using the repository
 
@@ -211,6 +239,8 @@ the project's sign-off tool. `.ci/run` installs what is missing.
 | `make bench` | every testbench run in Verilator |
 | `make unit` | the unit benches of the register port, report FIFO, memory BIST and decision unit (`make unit-before UNIT_RTL=folder` runs them on another RTL folder) |
 | `make xcheck` | the four-state reset check in Icarus (`make xcheck-fault` shows it failing) |
+| `make fault-tests` | the RTL and a copy with each one-line fault of `doc/verification.rst` (Fault tests) on their cases and the decision bench |
+| `make antenna-strict` | the strict antenna deck on `build/flow/6_final.gds` and its markers against 220 (`ANTENNA_GDS` names another layout) |
 | `make mutant-proofs` | the equivalence proofs of surviving mutants 27, 28, 32, 90 and 100, and the broken variants that must fail |
 | `make power-table` | the own power table (by group, clock class, gate, unit and macro) of the sign-off run in `build/signoff/pointer_agc`, and the clock network against 15.0 mW |
 | `make model`, `make cases` | sine tables and their SFDR check; the testbench cases |
